@@ -1,0 +1,152 @@
+==================
+SGPM Design Review
+==================
+
+.. sectnum::
+   :suffix: .
+
+The architecture was reviewed before design work by independent reviewers who
+had no part in it and were given only the customer's requirements and the
+architecture. Each fault below was shown with a concrete case worked through
+the architecture, and the architecture was corrected for each of them.
+
+Faults found
+============
+
+The faults and their fixes are given in the following table. Each fix is
+covered by the testbench run (``+test=NAME``), assertion, script or run record
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 8 lanes with one column transform per cycle, the last column of the
+       last block leaves 7 cycles after the first, and the last word takes two
+       blend cycles. The path from the last read to the selector is then 22
+       cycles before any wire stage, so one stage added in placement breaks the
+       bound of 22.
+     - serious
+     - Two column transforms per cycle at either lane count, with a
+       double-buffered transpose. The stage table is given for both lane
+       counts, 17 cycles at 16 lanes and 18 at 8.
+     - Assertion in ``sgpm_latency_check``, active in every testbench run.
+       ``+test=workload`` prints the measured maximum. Pipeline table in the
+       SGPM Search Engine Specification, section 3.2.
+   * - R2
+     - The latency table summed to 17, not the 18 stated, and the spare cycle
+       count was wrong.
+     - minor
+     - Total corrected and the spare cycles given per lane count, 5 at 16
+       lanes and 4 at 8.
+     - As R1.
+   * - R3
+     - With ``hresetn`` passed through a 2-flop synchroniser, a write to
+       ENABLE in the first cycle after ``hresetn`` rises is sampled while the
+       register block is still in reset. OKAY is returned, ENABLE stays 0 and
+       the engine never starts.
+     - serious
+     - ``hresetn`` follows the AHB-Lite rule and is used directly as a
+       synchronous reset, timed as an ``hclk`` input with a 1.0 ns budget. Only
+       its effect on the core crosses through synchronisers.
+     - ``+test=fabric_reset``, with a write and a read in the first cycle after
+       ``hresetn`` rises. Input delay on ``hresetn`` in the constraints.
+   * - R4
+     - With the read data registered at the end of the address phase, a write
+       to ENABLE followed by a read of ENABLE in the next cycle returns the old
+       value with OKAY.
+     - serious
+     - Read data driven in the data phase from the read multiplexer. The
+       outcome of a read after a write to the same register is specified.
+     - ``+test=registers``, with a write followed by a read of the same
+       register, for each register and access size.
+   * - R5
+     - Neighbour and original beats carry no framing. A core reset after
+       original beat 37 of a 16x16 CU lets the source, which is outside the
+       reset, offer beat 38, which is taken as beat 0 of the next CU. Every
+       later cost is wrong and nothing is flagged.
+     - serious
+     - ``rst_n`` is the encoder core's reset and restarts each source at a CU
+       boundary, as an integration requirement. Command beats carry a beat
+       type, so a command stream out of step is detected and flagged in a
+       sticky error.
+     - ``+test=core_reset``, with the reset in the middle of a command, in the
+       middle of the originals and with neighbour beats sent ahead, sources
+       restarted at a CU boundary and results checked against the model.
+       ``+test=misaligned`` for the sticky error.
+   * - R6
+     - With the reset asserted through the synchroniser, the registered
+       readies stay high for two or three cycles after ``rst_n`` falls, and
+       beats accepted then are silently dropped.
+     - minor
+     - The readies and ``res_valid`` are gated by the internal reset itself.
+       The exact assertion and release latencies are specified in cycles.
+     - ``+test=core_reset``, checking every ready and ``res_valid`` against
+       the stated latencies, with a transfer offered in the first cycle after
+       the reset ends.
+   * - R7
+     - The outline was sized from the placed cell area, while the 46%
+       utilisation is defined at the floorplan. The lane rule compared a
+       synthesised count with a placed target, so 48,000 and 38,000
+       synthesised cells both kept 16 lanes although 8 lanes lands nearer
+       50,000 once placed.
+     - minor
+     - Core sized from the area at the floorplan, about 247 x 176 um. Lane
+       count chosen on the expected placed count, the synthesised count times
+       the growth measured at the trial placement (1.2 until then).
+     - Run records (runs/) of the first synthesis and the trial placement,
+       with both counts, the growth and the lane decision.
+       ``scripts/check_floorplan.py`` measures the utilisation.
+   * - R8
+     - The outer macros under the M7 bands are fed sideways on M6 across the
+       band. With the stock M6 straps (0.288 um at a 5.4 um pitch) one 3 mW
+       macro drops about 15 to 16 mV against 12.6 to 14 mV allowed.
+     - minor
+     - Wider and denser M6 straps over the outer macro columns, where no
+       signal needs M6. The drop is checked at the floorplan.
+     - Static drop run at the floorplan with the stated macro power, then the
+       sign-off drop check at the first full pass.
+
+Later review
+============
+
+A second review of the architecture found one further fault, given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - Resuming at the next header after a command sequence error pairs later
+       CUs with the wrong neighbour and original beats, because those beats
+       carry no framing.
+     - serious
+     - The command port halts at the first sequence error until a core reset
+       (SGPM Search Engine Interface, section 10).
+     - ``+test=misaligned``
+
+Figures rechecked
+=================
+
+The following figures were recomputed without finding a fault: the macro area
+(13,011 um2), the cycles per CTU (6,144 at 16 lanes and 12,288 at 8), the
+capacity of the neighbour store (seven 32x32 CUs), the prediction window
+(every mode reads inside its 129 samples), the SATD and result widths (23 bits,
+60 of 64 result bits), the command length (at most three beats), the pin counts
+against the edges, the port budgets at the slow and fast corners, the macro read
+path (240 ps derated clock to output into a channel register), the early macro
+clock branch and the absence of deadlock with ``res_ready`` held low. The last
+case is exercised by ``+test=stalls``, and malformed command fields by
+``+test=edge``.

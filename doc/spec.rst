@@ -1,0 +1,534 @@
+=================================
+SGPM Search Engine Specification
+=================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The SGPM engine ranks spatial geometric-partition intra candidates for one
+encoder core. For each coding unit (CU) of 8x8, 16x16 or 32x32 samples it
+receives up to four intra angles and up to eight candidates. A candidate is one
+of the 64 geometric partitioning splits of ITU-T H.266 together with an ordered
+pair of the CU's angles. The engine predicts each angle once, blends the two
+predictions of each candidate with the clipped distance weights of the split,
+computes the unnormalised 8x8 Hadamard SATD against the original samples and
+returns the best two candidates of each CU, in CU order.
+
+The block is one flat level with the top module ``sgpm``, built in ASAP7 for a
+1.0 GHz core clock. It holds about 50,000 placed standard cells and ten SRAM
+macros. There is no hardened partition below it. All checks run on this one
+level, and the timing of the level is its flat timing.
+
+The sizing parameter ``LANES`` is the number of samples per cycle through the
+blend and the Hadamard transform. It is 16 by default and 8 is accepted, because
+the transform works on groups of eight samples.
+
+The main figures are given in the following table. Figures marked planned have
+not yet been measured on the implementation.
+
+===================================  ==================  =========  =======
+Figure                               Value               Limit      Status
+===================================  ==================  =========  =======
+Core clock ``clk``                   1.0 GHz             1.0 GHz    planned
+Fabric clock ``hclk``                500 MHz             500 MHz    planned
+Placed standard cells                about 50,000                   planned
+SRAM macros                          10                             fixed
+Core outline                         about 247 x 176 um             planned
+Starting utilisation                 46%                 46%        planned
+Cycles per CTU, sustained, 16 lanes  11,000 or fewer     16,000     planned
+Last read to selector, 16 / 8 lanes  17 / 18 cycles      22 cycles  planned
+SLVT share of cells                  25% or less         25%        planned
+Static drop per rail                 2% or less          2%         planned
+===================================  ==================  =========  =======
+
+Algorithm
+=========
+
+The engine follows ITU-T H.266, "Versatile video coding", with the
+simplifications of a search stage. The final prediction of the chosen candidate
+is formed again at reconstruction, which allows cheaper filters in the search
+than in the decoder. Samples are 10-bit unsigned and the mid value is 512. The rules
+below are bit exact.
+
+Reference samples and substitution
+----------------------------------
+
+The reference of an N x N CU has 4N+1 samples: the corner T[-1], the top line
+T[0..2N-1] from left to right and the left line L[0..2N-1] from top to bottom.
+The substitution follows the reference sample substitution process of H.266
+section 8.4.5.2, applied to whole segments instead of single samples. The
+header of the command marks five segments as available or not. In scan order
+they are the following:
+
+* bottom-left, L[2N-1] up to L[N] (bit 44 of the header),
+* left, L[N-1] up to L[0] (bit 45),
+* corner, T[-1] (bit 46),
+* top, T[0] to T[N-1] (bit 47),
+* top-right, T[N] to T[2N-1] (bit 48).
+
+When no segment is available, all samples are 512. Otherwise each sample of an
+unavailable segment takes the value of the sample just before the segment in
+scan order, after that sample has itself been substituted. A segment with no
+available sample before it takes the first sample of the first available
+segment.
+
+Smoothing
+---------
+
+For N = 16 and N = 32 the substituted line is filtered with [1 2 1] along the
+scan order, as ``q = (prev + 2*cur + next + 2) >> 2``. The two end samples
+L[2N-1] and T[2N-1] are kept. An 8x8 CU is not smoothed.
+
+The filtering process of neighbouring samples in H.266 section 8.4.5.2 decides
+from the mode and the size. Here the decision rests on the size alone, because
+one reference window serves all angles of a CU. Filtering per angle would need
+a second window and a second smoothing pass for each CU.
+
+Angular prediction
+------------------
+
+The prediction follows the specification of the INTRA_ANGULAR2..INTRA_ANGULAR66
+intra prediction modes in H.266 section 8.4.5.2, with its intraPredAngle table.
+It uses the 2-tap interpolation at 1/32 sample for all sizes and has no
+wide-angle modes, no boundary filters and no position-dependent filtering.
+
+Modes 34 to 66 form the vertical class and modes 2 to 33 the horizontal class.
+The main reference ``main`` and the side reference ``side`` are taken as
+follows::
+
+   vertical   : main[i] = T[i-1] for i = 0..2N     side[k] = L[k-1] for k = 1..2N
+   horizontal : main[i] = L[i-1] for i = 0..2N     side[k] = T[k-1] for k = 1..2N
+   both       : main[0] = T[-1]                    main[2N+1] = main[2N]
+
+When the angle A is negative, the main reference is extended by projecting the
+side reference with the inverse angle::
+
+   main[i] = side[min((i*invAngle + 256) >> 9, 2N)]    for i = -N..-1
+
+Only entries from ``((N*A) >> 5) + 1`` upwards are ever read. With
+``(u, v) = (x, y)`` for the vertical class and ``(u, v) = (y, x)`` for the
+horizontal class, where x is the column and y the row, each sample is::
+
+   pos  = (v + 1) * A
+   idx  = pos >> 5                        (arithmetic shift)
+   f    = pos & 31
+   pred = ((32 - f)*main[u + idx + 1] + f*main[u + idx + 2] + 16) >> 5
+
+The angle A and the inverse angle of each mode are given in the following
+table. The inverse angle is ``Round(16384 / A)``, rounded away from zero, and
+is needed for negative angles only.
+
+   ====  =====  ===  ====  =====  ======  ====  =====  =====  ====  =====  ======  ====  =====  ===
+   Mode  Angle  Inv  Mode  Angle     Inv  Mode  Angle    Inv  Mode  Angle     Inv  Mode  Angle  Inv
+   ====  =====  ===  ====  =====  ======  ====  =====  =====  ====  =====  ======  ====  =====  ===
+      2     32         15      3            28    -16  -1024    41    -14   -1170    54      4
+      3     29         16      2            29    -18   -910    42    -12   -1365    55      6
+      4     26         17      1            30    -20   -819    43    -10   -1638    56      8
+      5     23         18      0            31    -23   -712    44     -8   -2048    57     10
+      6     20         19     -1  -16384    32    -26   -630    45     -6   -2731    58     12
+      7     18         20     -2   -8192    33    -29   -565    46     -4   -4096    59     14
+      8     16         21     -3   -5461    34    -32   -512    47     -3   -5461    60     16
+      9     14         22     -4   -4096    35    -29   -565    48     -2   -8192    61     18
+     10     12         23     -6   -2731    36    -26   -630    49     -1  -16384    62     20
+     11     10         24     -8   -2048    37    -23   -712    50      0            63     23
+     12      8         25    -10   -1638    38    -20   -819    51      1            64     26
+     13      6         26    -12   -1365    39    -18   -910    52      2            65     29
+     14      4         27    -14   -1170    40    -16  -1024    53      3            66     32
+   ====  =====  ===  ====  =====  ======  ====  =====  =====  ====  =====  ======  ====  =====  ===
+
+GPM weights and blend
+---------------------
+
+The weights follow the weighted sample prediction process for geometric
+partitioning mode in H.266 section 8.5.7.2, applied to two intra predictions
+instead of two inter predictions. The split index s selects the pair
+(angleIdx, distanceIdx) of Table 36 of that section, as given in the following
+table (row start plus column offset).
+
+   =====  ====  ====  ====  ====  ====  ====  ====  ====
+   Split    +0    +1    +2    +3    +4    +5    +6    +7
+   =====  ====  ====  ====  ====  ====  ====  ====  ====
+       0   0,1   0,3   2,0   2,1   2,2   2,3   3,0   3,1
+       8   3,2   3,3   4,0   4,1   4,2   4,3   5,0   5,1
+      16   5,2   5,3   8,1   8,3  11,0  11,1  11,2  11,3
+      24  12,0  12,1  12,2  12,3  13,0  13,1  13,2  13,3
+      32  14,0  14,1  14,2  14,3  16,1  16,3  18,1  18,2
+      40  18,3  19,1  19,2  19,3  20,1  20,2  20,3  21,1
+      48  21,2  21,3  24,1  24,3  27,1  27,2  27,3  28,1
+      56  28,2  28,3  29,1  29,2  29,3  30,1  30,2  30,3
+   =====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The distance table disLut of Table 37 is given in the following table (row
+start plus column offset).
+
+   =====  ==  ==  ==  ==  ==  ==  ==  ==
+   Index  +0  +1  +2  +3  +4  +5  +6  +7
+   =====  ==  ==  ==  ==  ==  ==  ==  ==
+       0   8   8   8   8   4   4   2   1
+       8   0  -1  -2  -4  -4  -8  -8  -8
+      16  -8  -8  -8  -8  -4  -4  -2  -1
+      24   0   1   2   4   4   8   8   8
+   =====  ==  ==  ==  ==  ==  ==  ==  ==
+
+For an N x N CU, the weight of the sample in column x and row y is derived as
+follows, with arithmetic shifts::
+
+   dX       = disLut[angleIdx]
+   dY       = disLut[(angleIdx + 8) % 32]
+   partFlip = (13 <= angleIdx <= 27) ? 0 : 1
+   shiftHor = (angleIdx % 16 == 0) ? 1 : 0
+   step     = (distanceIdx * N) >> 3
+   delta    = (angleIdx < 16) ? step : -step
+   shiftHor == 0 : offX = -N/2          offY = -N/2 + delta
+   shiftHor == 1 : offX = -N/2 + delta  offY = -N/2
+   wIdx     = (2*(x + offX) + 1)*dX + (2*(y + offY) + 1)*dY
+   wIdxL    = partFlip ? 32 + wIdx : 32 - wIdx
+   w        = Clip3(0, 8, (wIdxL + 4) >> 3)
+
+The shiftHor rule is that of the standard with nW = nH, whose size test always
+holds for a square CU. The blended sample is
+``P = (w*PA + (8 - w)*PB + 4) >> 3``, where PA and PB are the predictions of the
+candidate's angle slots A and B. The same value is
+``PB + ((w*(PA - PB) + 4) >> 3)``. Equal slots are legal and give P = PA.
+
+SATD
+----
+
+For each 8x8 block the difference ``D = P - O`` against the original samples O
+is transformed as ``T = H8 * D * H8``, where H8 is the 8x8 Hadamard matrix with
+entries of +1 and -1. The row order of H8 does not change the result. The block
+cost is the sum of ``|T[i][j]|`` over all 64 entries, without normalisation or
+rounding, and the candidate cost is the sum over the blocks of the CU.
+
+Since a difference lies within 1023 in magnitude, a block cost is at most
+64 x 8 x 1023 = 523,776, which fits in 19 bits. A 32x32 candidate has 16
+blocks, and its cost of at most 8,380,416 fits in 23 bits.
+
+Candidate ranking
+-----------------
+
+The two lowest costs of a CU are reported. A strictly smaller cost ranks first,
+and on equal cost the lower candidate index ranks first. With one candidate the
+second place carries index 0 and the cost 7FFFFF (hex), which is above any real
+cost.
+
+Units and pipeline
+==================
+
+Units
+-----
+
+Data flows from the north edge of the block to the south edge. The units and
+their planned sizes at 16 lanes are given in the following table.
+
+=================  ==================  ==================================================================  ===============  =============
+Unit               Modules             Function                                                            Rate             Planned cells
+=================  ==================  ==================================================================  ===============  =============
+Command unit       ``sgpm_cmd``        command decode, field checks, descriptor queue                      1 beat/cycle             1,500
+Neighbour store    ``sgpm_nbr_store``  two regfiles as one circular buffer of 128 reference beats          1 beat/cycle               500
+Reference unit     ``sgpm_ref``        substitution, [1 2 1] smoothing, double-buffered window             8 samples/cycle          5,000
+Angular predictor  ``sgpm_pred``       side projection, 2-tap interpolation, tile transpose, write gather  8 samples/cycle          6,500
+Prediction buffer  ``sgpm_pbuf``       eight 64x256 macros, read registers and bank multiplexer            2 words/cycle            4,000
+Read issue         ``sgpm_issue``      candidate and word order, result credits, set release               1 word/cycle
+Weight and blend   ``sgpm_blend``      GPM weight per sample and blend                                     LANES/cycle              4,500
+Original queue     ``sgpm_org_queue``  input queue and delay to the difference stage                       1 beat/cycle             2,500
+SATD engine        ``sgpm_satd``       difference, Hadamard rows, transpose, columns, absolute sum         LANES/cycle             14,000
+Selector           ``sgpm_select``     best two per CU, result queue                                       1 result/CU              1,000
+Register block     ``sgpm_regs``       AHB-Lite slave, status, sticky errors, crossings                                             1,500
+=================  ==================  ==================================================================  ===============  =============
+
+The units come to about 41,000 logic cells. Scan, clock gates, the clock tree
+and hold and timing repair are expected to add 15 to 25%, which gives about
+50,000 placed cells.
+
+``LANES`` is fixed after the first synthesis. The expected placed count is the
+synthesised count times the growth from synthesis to placement, taken as 1.2
+until the trial placement measures it. The lane count whose expected placed
+count is nearer 50,000 is chosen.
+
+Pipeline latency
+----------------
+
+A candidate's cost must reach the selector within 22 cycles of the candidate's
+last prediction read, because the mode decision stage reads each result at a
+fixed offset. The SATD engine transforms two columns per cycle at either lane
+count, with a double-buffered transpose, so at 8 lanes a block fills in 8
+cycles and drains in 4. The stages from the last read to the selector are given
+in the following table.
+
+============================================================  ========  =======
+Stage                                                         16 lanes  8 lanes
+============================================================  ========  =======
+Macro read to group read register                                    2        2
+Group select register                                                1        1
+Blend (second row of the last word a cycle later at 8 lanes)         1        2
+Difference                                                           1        1
+Row transform                                                        2        2
+Transpose write, block complete                                      1        1
+Column transform of the last column pair                             5        5
+Absolute value and sum                                               2        2
+Block and CU accumulation                                            1        1
+Selector update                                                      1        1
+Total                                                               17       18
+Spare against the bound of 22                                        5        4
+============================================================  ========  =======
+
+The spare cycles are kept for wire stages found in placement. The first
+candidates are the read buses from the macro channels to the group select. They
+run about 80 um, that is half a channel (10 um), the inner macro column (33 um)
+and half the central column (37 um). The assertion ``sgpm_latency_check`` checks
+the bound in each testbench run and measures the maximum for the LATENCY
+register.
+
+Schedule and throughput
+-----------------------
+
+The predictor writes each angle of a CU into the prediction buffer at 8 samples
+per cycle. The read issue then reads, for each candidate and each word of the
+CU, the two operand words and pops one original beat. At 16 lanes one word is
+issued per cycle and at 8 lanes one word every two cycles. The issue waits for
+the original beat and for a result credit, so nothing after the issue point
+ever stalls.
+
+The prediction buffer has two sets. The predictor fills one set with the
+next CU while the blend reads the other, and the reference unit loads the next
+window while the predictor works from its own copy. A set is released when the
+last read of its CU has completed in the macros.
+
+The cycles per CU with four angles and eight candidates are given in the
+following table.
+
+=======  =====  ===============  =========  ===============  ==============
+CU size  Words  Neighbour beats  Predictor  Blend, 16 lanes  Blend, 8 lanes
+=======  =====  ===============  =========  ===============  ==============
+8x8          4                5         32               32              64
+16x16       16                9        128              128             256
+32x32       64               17        512              512           1,024
+=======  =====  ===============  =========  ===============  ==============
+
+A CTU of 64x64 samples is searched at all three sizes: 64 CUs of 8x8, 16 of
+16x16 and 4 of 32x32. Each size covers the 4,096 samples once, and the blend
+needs 3 x 4,096 x 8 / LANES cycles per CTU. That is 6,144 cycles at 16 lanes and
+12,288 at 8 lanes, against the limit of 16,000 cycles per CTU, which leaves
+9,856 and 3,712 cycles for reference loads, pipeline fill and stalls. The predictor
+also needs 6,144 cycles per CTU at four angles and overlaps with the blend. The
+sustained workload of the testbench (two CTUs, ports always ready) must stay
+within 16,000 cycles per CTU, and 11,000 is the aim at 16 lanes.
+
+Memories
+========
+
+The block holds ten macros, given in the following table.
+
+=================  ======================  =====  =============  ===========================================================
+Group              Macro                   Count  Size (um)      Use
+=================  ======================  =====  =============  ===========================================================
+Neighbour store    ``fakeregfile_128x64``      2  8.36 x 33.60   two-port, 128 words of 64 bits, one circular beat buffer
+Prediction buffer  ``fakeram7_64x256``         8  33.25 x 46.80  single-port, 64 words of 256 bits, one angle of one CU each
+=================  ======================  =====  =============  ===========================================================
+
+The macros take 2 x 280.9 + 8 x 1,556.1 = 13,011 um2. Each sits behind a
+wrapper (``sgpm_rf_128x64``, ``sgpm_ram_64x256``).
+
+The neighbour store keeps samples 0 to 3 of each 80-bit beat in bits 39:0 of
+regfile 0 and samples 4 to 7 in bits 39:0 of regfile 1, at the same address.
+The two regfiles form one buffer of 128 beats, which holds the references of
+seven 32x32 CUs (7 x 17 = 119 beats).
+
+In the prediction buffer a word holds 16 ten-bit samples in bits 159:0, in the
+sample order of the original stream, and bits 255:160 are unused. The word
+address is the word index of the CU (0 to 63). One macro holds one angle of a
+CU of up to 32x32. The eight macros form two sets of four. Set A (set 0) is the
+west group and set B (set 1) the east group, and angle slot s is macro s of its
+set. The predictor writes one set while the issue reads the other, so a
+single-port macro never sees a read and a write together. A candidate whose two
+slots are equal needs one read for both operands.
+
+Both macros come with a typical-only timing view. The flow derates them by 10%,
+and all figures that rest on them are estimates. The macro inputs need 50 ps
+of hold, which is covered by clocking the macros from an earlier branch of the
+clock tree.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The clocks are given in the following table.
+
+======  ========  ======  ==========  ====================================
+Clock   Port      Period  Scan shift  Contents
+======  ========  ======  ==========  ====================================
+Core    ``clk``   1.0 ns  10 ns       everything except the register block
+Fabric  ``hclk``  2.0 ns  10 ns       AHB-Lite register block
+======  ========  ======  ==========  ====================================
+
+The two clocks are asynchronous. The enable reaches ``clk`` through a 2-flop
+synchroniser, level status returns the same way, and counters and error events
+cross by a request and acknowledge snapshot. Timing is closed at the slow
+corner (SS, 0.63 V, 100 C) with 5% on-chip variation, and hold also at the fast
+corner. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+Each interface is given a budget outside the block, which applies to all its
+ports in both directions. The budgets are given in the following table.
+
+============  ===========  ==============
+Interface     Ports        Budget outside
+============  ===========  ==============
+Commands      ``cmd_*``    450 ps
+Neighbours    ``nbr_*``    550 ps
+Originals     ``org_*``    400 ps
+Results       ``res_*``    500 ps
+AHB-Lite      ``ahb_*``    1.0 ns
+Fabric reset  ``hresetn``  1.0 ns
+============  ===========  ==============
+
+Each valid and ready port is registered at the block edge, and each budget
+leaves most of the cycle to the path inside the block.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and a reset of one domain alone
+clears that domain only. ``rst_n`` is asynchronous. It passes through a 2-flop
+synchroniser in ``sgpm_core_reset`` and is applied as the synchronous internal
+reset ``core_rst``, because no ASAP7 scan flop has an asynchronous reset.
+``hresetn`` follows the AHB-Lite rule (released just after a rising ``hclk``
+edge) and is used directly as a synchronous reset, timed as an ``hclk`` input.
+The exact effect of each reset at the ports is given in the SGPM Search Engine
+Interface, section 8.
+
+Modes
+-----
+
+The block has two modes. In ``func`` the inputs ``scan_en`` and ``test_mode``
+are held at 0. In ``shift`` both are 1 and both clocks run at 10 ns. While
+``test_mode`` is 1, ``core_rst`` is taken straight from ``rst_n``, bypassing
+the synchroniser, so that the reset can be controlled in capture.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan with muxed scan flops in 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``). Fifteen chains are clocked by ``clk`` and one by ``hclk``,
+so no chain mixes clocks. The chains are stitched in the layout flow, and the
+RTL ties ``scan_out`` low.
+
+Wide register banks that load on a valid signal (transpose buffers, reference
+window, tile buffer and pipeline banks) are clocked through ``sgpm_clock_gate``,
+a wrapper of the integrated clock gate ``ICGx1_ASAP7_75t_L``. ``scan_en`` drives
+the test enable of all clock gates, which keeps all flops clocked in
+``shift`` mode.
+
+Physical design
+===============
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as it is high. Its size is set by a
+starting utilisation of 46%, counted as standard cells plus macros over the
+core area and measured on the scan-inserted netlist at the floorplan, before
+the clock tree and repair. With about 7,000 um2 of cells there (planned) the
+core is derived as follows::
+
+   area   = (7,000 + 13,011) / 0.46       = 43,502 um2
+   height = sqrt(43,502 / 1.4)            = 176.3 um
+   width  = 1.4 x 176.3                   = 246.8 um
+
+The core is therefore about 247 x 176 um. The macros take 30% of it and the
+cells 16% at the floorplan. The outline is frozen at RTL freeze.
+
+The placement follows the data flow, as sketched below (north at the top).
+
+.. code-block:: text
+
+   north: nbr_* (west half), org_* (east half)
+   +---------------------------+----------------+---------------------------+
+   | command unit    neighbour | reference unit | original queue            |
+   | (cmd_* west)    store     | predictor      |                           |
+   +-------+------+------------+                +-------+------+------------+
+   | A0 MY | chan | A1 R0      | group select   | B0 MY | chan | B1 R0      |
+   | A2 MY |  A   | A3 R0      | blend          | B2 MY |  B   | B3 R0      |
+   +-------+------+------------+ SATD engine    +-------+------+------------+
+   | register block,           | selector,      | scan                      |
+   | synchronisers             | result queue   |                           |
+   +---------------------------+----------------+---------------------------+
+   south: ahb_*, hclk, hresetn (west), res_*, clk, rst_n (centre)
+
+Each prediction set is a 2 x 2 group. The macro pins are all on one edge (M4),
+so the west column of a group is mirrored (MY) and both columns face a vertical
+channel of at least 20 um inside the group, because rows narrower than 14 um
+beside a macro get no taps. The channel holds the read registers, the first
+4:1 stage of the bank multiplexer, the write data registers and the hold
+buffers of the macros. A group is therefore at least 2 x 33.25 + 20 = 86.5 um
+wide and 2 x 46.8 = 93.6 um high, and the two groups leave a central column of
+at most 247 - 173 = 74 um for the group select, blend and SATD engine. The
+neighbour store regfiles stand at the north edge under the ``nbr_*`` pins, with
+their pins facing the reference unit.
+
+M7 runs north to south. Two bands at the west and east edges, each one sixth of
+the die width (about 41 um) and so covering the outer macro columns (33.25 um),
+carry no shape of the block on M7, neither signal, clock, power nor pin. They
+leave one third of the M7 tracks to the encoder core's CTU buses and are routing
+obstructions from the floorplan on. Signals are routed on M2 to M7, and M8 and
+M9 carry power only.
+
+The pins are placed by interface on the edges given in the following table.
+
+=====  =====================================================  ====
+Edge   Ports                                                  Pins
+=====  =====================================================  ====
+North  ``nbr_*`` (west half), ``org_*`` (east half)            244
+West   ``cmd_*``                                                66
+South  ``ahb_*``, ``hclk``, ``hresetn``, ``res_*``,            156
+       ``clk``, ``rst_n``
+East   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    34
+=====  =====================================================  ====
+
+Power grid
+----------
+
+The grid uses the layers given in the following table.
+
+======  ============================================================================
+Layers  Use
+======  ============================================================================
+M1, M2  rails along the standard cell rows
+M5, M6  straps over the whole core, wider and denser M6 over the outer macro columns
+M7      straps outside the two reserved bands
+M8, M9  mesh over the whole die, supply pins on M9
+======  ============================================================================
+
+The macros have their supply pins on M4 and are reached from the M5 straps. M6
+reaches M8 only through M7, so the outer macros under the reserved bands are
+fed sideways on M6 across the band, about 41 um. With the stock M6 straps
+(0.288 um wide at a 5.4 um pitch) one 3 mW macro would drop an estimated 15 to
+16 mV. The M6
+straps over the outer macro columns, where no signal needs M6, are therefore
+made wider and denser, with the width and pitch set by the drop run at the
+floorplan (planned).
+
+The static drop must stay within 2% of the supply on VDD and on VSS, which is
+12.6 mV at 0.63 V and 14 mV at 0.7 V. The drop is counted with 3 mW for each
+64x256 macro and 2 mW for each 128x64 regfile, 28 mW for the ten macros,
+together with the power of the cells. It is checked at the floorplan, before
+placement, and again at sign-off.
+
+Clock tree
+----------
+
+The core clock tree starts at ``clk`` on the south edge, is built on M5 and
+above, and balances the flops to within 30 ps. The clock pins of the macros hang
+on an earlier branch to cover their hold. The ``hclk`` tree stays in the
+south-west corner with the register block.
+
+Threshold voltage plan
+----------------------
+
+Flops and clock buffers are LVT. RVT cells are used for leakage recovery, and
+SLVT cells only on critical paths, at most 25% of all cells.
