@@ -5,10 +5,13 @@
 include = "signoff/sgpm.limits.toml"
 design  = "design.json"
 
+[vars]
+layout = "build/layout/6_final"
+
 [files]
 synth = "build/synth/sgpm.v"
-def   = "build/layout/6_final.def"
-gds   = "build/layout/6_final.gds"
+def   = "$layout.def"
+gds   = "$layout.gds"
 
 # ============================================================================
 # Macros
@@ -34,3 +37,55 @@ sdc  = ["constraints/sgpm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sgpm_shift.sdc"]
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# No wait states and no error responses are ever given
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block answers every transfer in one cycle with OKAY"
+
+# Every writable register bit lies in byte lane 0 at offsets 0x004 and 0x00C
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only write data bits 4:0 are stored, so the access size and the upper lanes select nothing; htrans bit 0 only tells SEQ from NONSEQ"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]"]
+reason = "bits 43:40 are ignored fields in both the header and the candidate beat"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, synchronised by two flops and applied synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_enable", "u_regs.snap_req", "u_status_xfer.snap_ack", "u_status_xfer.status_level"]
+reason = "ENABLE and the snapshot request into clk; the acknowledge and the status levels into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_xfer.snap_count", "u_status_xfer.snap_latency", "u_status_xfer.snap_error"]
+reason = "snapshot registers held stable while the synchronised acknowledge enables their capture in hclk"
