@@ -211,8 +211,13 @@ module sgpm_cmd
   assign take_cand1   = beat_present & !halted_q & sequence_ok & expect_q == EXPECT_CAND1;
   assign cu_complete  = (take_cand0 & cur_ncand <= 4'd4) | take_cand1;
 
-  // While halted every buffered beat is dropped
-  assign skid_pop = beat_present & (halted_q | sequence_err | take_header | take_cand0 | take_cand1);
+  // Every beat leaves the skid buffer at once, dropped while halted, except
+  // a header that waits for a free queue entry. Written out flat because it
+  // selects 128 flops.
+  logic header_wait;
+
+  assign header_wait = !halted_q & (expect_q == EXPECT_HEADER) & (beat_type == TYPE_HEADER) & desc_full;
+  assign skid_pop    = beat_present & !header_wait;
 
   always_comb begin
     expect_next = expect_q;

@@ -98,20 +98,20 @@ module sgpm_gpm_weight #(
 
   // The level below is 32 +- wIdx + 4 at column 0 of each row of the word. The
   // sign of partFlip is folded into the two factors, so no lane negates.
-  logic [4:0]        angle;
-  logic [1:0]        distance;
-  logic signed [4:0] factor_x;
-  logic signed [4:0] factor_y;
-  logic              flip;
-  logic              shift_hor;
-  logic signed [6:0] half_size;
-  logic signed [6:0] shift_size;
-  logic signed [6:0] offset_x;
-  logic signed [6:0] offset_y;
-  logic [1:0]        block_x;
-  logic [1:0]        block_y;
-  logic signed [7:0] pos_x;
-  logic signed [7:0] pos_y;
+  logic [4:0]         angle;
+  logic [1:0]         distance;
+  logic signed [4:0]  factor_x;
+  logic signed [4:0]  factor_y;
+  logic               flip;
+  logic               shift_hor;
+  logic signed [6:0]  half_size;
+  logic signed [6:0]  shift_size;
+  logic signed [6:0]  offset_x;
+  logic signed [6:0]  offset_y;
+  logic [1:0]         block_x;
+  logic [1:0]         block_y;
+  logic signed [7:0]  pos_x;
+  logic signed [7:0]  pos_y;
   logic signed [10:0] level_row0;
   logic signed [10:0] level_row1;
 
@@ -201,7 +201,7 @@ module sgpm_gpm_weight #(
     logic signed [10:0] row_level;
     logic signed [10:0] level;
 
-    assign row_level = (lane >= 8 || second_row) ? base_row1 : base_row0;
+    assign row_level         = (lane >= 8 || second_row) ? base_row1 : base_row0;
     assign level             = row_level + column_step(lane % 8, base_factor_x);
     assign lane_weight[lane] = clip_weight(level);
   end

@@ -3,13 +3,12 @@
 // ----------------------------------------------------------------------------
 
 module sgpm_hadamard8 #(
-  parameter int IN_BITS   = 11,
-  parameter int MID_STAGE = 2
+  parameter int IN_BITS = 11
 ) (
-  input  logic                         clk_mid,
-  input  logic                         clk_out,
-  input  logic [7:0][IN_BITS-1:0]      in_data,
-  output logic [7:0][IN_BITS+2:0]      out_data
+  input  logic                    clk_mid,
+  input  logic                    clk_out,
+  input  logic [7:0][IN_BITS-1:0] in_data,
+  output logic [7:0][IN_BITS+2:0] out_data
 );
 
   // ==========================================================================
@@ -21,9 +20,8 @@ module sgpm_hadamard8 #(
   logic signed [IN_BITS-1:0] level0 [8];
   logic signed [IN_BITS:0]   level1 [8];
   logic signed [IN_BITS+1:0] level2 [8];
+  logic signed [IN_BITS+1:0] level2_q [8];
   logic signed [IN_BITS+2:0] level3 [8];
-  logic signed [IN_BITS:0]   level1_in [8];
-  logic signed [IN_BITS+1:0] level2_in [8];
 
   for (genvar point = 0; point < 8; point++) begin : g_in
     assign level0[point] = in_data[point];
@@ -36,13 +34,13 @@ module sgpm_hadamard8 #(
     end
 
     if ((point & 2) == 0) begin : g_span2
-      assign level2[point]     = (IN_BITS+2)'(level1_in[point]) + (IN_BITS+2)'(level1_in[point+2]);
-      assign level2[point + 2] = (IN_BITS+2)'(level1_in[point]) - (IN_BITS+2)'(level1_in[point+2]);
+      assign level2[point]     = (IN_BITS+2)'(level1[point]) + (IN_BITS+2)'(level1[point+2]);
+      assign level2[point + 2] = (IN_BITS+2)'(level1[point]) - (IN_BITS+2)'(level1[point+2]);
     end
 
     if ((point & 1) == 0) begin : g_span1
-      assign level3[point]     = (IN_BITS+3)'(level2_in[point]) + (IN_BITS+3)'(level2_in[point+1]);
-      assign level3[point + 1] = (IN_BITS+3)'(level2_in[point]) - (IN_BITS+3)'(level2_in[point+1]);
+      assign level3[point]     = (IN_BITS+3)'(level2_q[point]) + (IN_BITS+3)'(level2_q[point+1]);
+      assign level3[point + 1] = (IN_BITS+3)'(level2_q[point]) - (IN_BITS+3)'(level2_q[point+1]);
     end
   end
 
@@ -50,18 +48,8 @@ module sgpm_hadamard8 #(
   // Registers
   // ==========================================================================
 
-  if (MID_STAGE == 1) begin : g_mid1
-    always_ff @(posedge clk_mid) begin
-      level1_in <= level1;
-    end
-
-    assign level2_in = level2;
-  end else begin : g_mid2
-    always_ff @(posedge clk_mid) begin
-      level2_in <= level2;
-    end
-
-    assign level1_in = level1;
+  always_ff @(posedge clk_mid) begin
+    level2_q <= level2;
   end
 
   always_ff @(posedge clk_out) begin

@@ -30,8 +30,10 @@ module sgpm_nbr_store (
   assign nbr_ready = ready_q & !core_rst;
   assign accept    = nbr_valid & nbr_ready;
 
+  // Loads whenever ready, so that the late nbr_valid drives no enable.
+  // in_valid marks a real beat.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_q) begin
       in_data <= nbr_data;
     end
   end
@@ -43,7 +45,9 @@ module sgpm_nbr_store (
   // held counts beats taken at the port and not yet read from the register
   // files, including the one in the input register.
   logic [7:0] held;
+  logic [7:0] held_base;
   logic [7:0] held_next;
+  logic       ready_next;
   logic [7:0] write_ptr;
   logic [7:0] read_ptr;
   logic       read_issue;
@@ -53,7 +57,12 @@ module sgpm_nbr_store (
 
   assign stored_any = write_ptr != read_ptr;
   assign read_issue = stored_any & ({1'b0, out_count} + {2'b00, read_pending} < 3'(OUT_DEPTH));
-  assign held_next  = held + {7'd0, accept} - {7'd0, read_issue};
+
+  // The count and the ready are prepared for both values of nbr_valid, which
+  // arrives late and only selects between them.
+  assign held_base  = held - {7'd0, read_issue};
+  assign held_next  = accept ? held_base + 8'd1 : held_base;
+  assign ready_next = accept ? (held_base < 8'(DEPTH - 1)) : (held_base < 8'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -64,12 +73,16 @@ module sgpm_nbr_store (
       read_ptr     <= 8'd0;
       read_pending <= 1'b0;
     end else begin
-      ready_q      <= held_next < 8'(DEPTH);
+      ready_q      <= ready_next;
       in_valid     <= accept;
       held         <= held_next;
-      write_ptr    <= write_ptr + {7'd0, in_valid};
-      read_ptr     <= read_ptr + {7'd0, read_issue};
       read_pending <= read_issue;
+      if (in_valid) begin
+        write_ptr <= write_ptr + 8'd1;
+      end
+      if (read_issue) begin
+        read_ptr <= read_ptr + 8'd1;
+      end
     end
   end
 

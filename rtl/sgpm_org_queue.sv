@@ -58,10 +58,10 @@ module sgpm_org_queue
   // ==========================================================================
 
   logic [DEPTH-1:0][WORD_BITS-1:0] store;
-  logic [1:0]           write_ptr;
-  logic [1:0]           read_ptr;
-  logic [2:0]           count;
-  logic [2:0]           count_next;
+  logic [1:0]                      write_ptr;
+  logic [1:0]                      read_ptr;
+  logic [2:0]                      count;
+  logic [2:0]                      count_next;
 
   assign count_next = count + 3'(edge_valid) - 3'(org_pop);
 

@@ -42,11 +42,11 @@ module sgpm_satd
   // Difference
   // ==========================================================================
 
-  logic                               diff_valid;
-  logic [2:0]                         diff_row;
-  tag_t                               diff_tag;
+  logic                                   diff_valid;
+  logic [2:0]                             diff_row;
+  tag_t                                   diff_tag;
   logic [ROWS_IN-1:0][7:0][DIFF_BITS-1:0] diff;
-  logic                               diff_clk;
+  logic                                   diff_clk;
 
   sgpm_clock_gate u_diff_gate (
     .clk_in  (clk),
@@ -101,8 +101,7 @@ module sgpm_satd
 
   for (genvar row = 0; row < ROWS_IN; row++) begin : g_row
     sgpm_hadamard8 #(
-      .IN_BITS   (DIFF_BITS),
-      .MID_STAGE (2)
+      .IN_BITS (DIFF_BITS)
     ) u_hadamard (
       .clk_mid  (row_mid_clk),
       .clk_out  (row_out_clk),
@@ -135,10 +134,10 @@ module sgpm_satd
   // Transpose
   // ==========================================================================
 
-  logic                             column_valid;
-  logic                             column_last;
-  tag_t                             column_tag;
-  logic [1:0][7:0][ROW_BITS-1:0]    column_data;
+  logic                          column_valid;
+  logic                          column_last;
+  tag_t                          column_tag;
+  logic [1:0][7:0][ROW_BITS-1:0] column_data;
 
   sgpm_transpose #(
     .LANES    (LANES),
@@ -188,8 +187,7 @@ module sgpm_satd
 
   for (genvar column = 0; column < 2; column++) begin : g_column
     sgpm_hadamard8 #(
-      .IN_BITS   (ROW_BITS),
-      .MID_STAGE (2)
+      .IN_BITS (ROW_BITS)
     ) u_hadamard (
       .clk_mid  (col_mid_clk),
       .clk_out  (col_out_clk),

@@ -41,18 +41,28 @@ module sgpm_status_xfer (
   // ==========================================================================
 
   logic [31:0] cu_count;
+  logic        count_step;
+  logic        low_full;
   logic [4:0]  err_collect;
   logic        req_sync;
   logic        snap_load;
 
   assign snap_load = req_sync & !snap_ack;
 
+  // The count is split in two 16-bit halves. low_full flags a low half of
+  // all ones one cycle ahead, so the upper half steps in the same cycle as
+  // the lower half wraps and no carry runs through 32 bits.
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      count_step  <= 1'b0;
+      low_full    <= 1'b0;
       cu_count    <= 32'd0;
       err_collect <= 5'd0;
     end else begin
-      cu_count    <= cu_count + {31'd0, res_done};
+      count_step     <= res_done;
+      low_full       <= count_step ? (cu_count[15:0] == 16'hFFFE) : (cu_count[15:0] == 16'hFFFF);
+      cu_count[15:0] <= cu_count[15:0] + {15'd0, count_step};
+      cu_count[31:16] <= cu_count[31:16] + {15'd0, count_step & low_full};
       err_collect <= snap_load ? err_event : (err_collect | err_event);
     end
   end

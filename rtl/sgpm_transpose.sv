@@ -22,8 +22,8 @@ module sgpm_transpose #(
   output logic [1:0][7:0][BITS-1:0]         out_data
 );
 
-  localparam int ROWS_IN = LANES / 8;
-  localparam int GROUPS  = 8 / ROWS_IN;
+  localparam int ROWS_IN  = LANES / 8;
+  localparam int GROUPS   = 8 / ROWS_IN;
   localparam int LAST_ROW = 8 - ROWS_IN;
 
   // ==========================================================================
