@@ -1,0 +1,118 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool command lines, synthesis and equivalence targets
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Tool command lines
+# ============================================================================
+
+THREADS     ?= 4
+LIB_DIR      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+SYNTH_RUN    = gatesyn tools/synth.tcl
+SYNTH_REF    = gatesyn ref --threads $(THREADS)
+PNR_RUN      = laypnr -threads $(THREADS) -no_init -exit
+PNR_EXE      = $(shell command -v laypnr)
+SIM_RUN      = poppy sim
+SIM_VERILATE = poppy verilate
+EQUIV_RUN    = eqcheck --config
+STA_RUN      = $(PNR_RUN) tools/timing.tcl
+
+# Slow corner libraries as synthesis reads them
+SS_LIBS      = $(foreach vt,LVT RVT SLVT, \
+                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+               $(LIB_DIR)/fakeram7_64x256.lib \
+               $(LIB_DIR)/fakeregfile_128x64.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+LANES       ?= 16
+SYNTH_DIR    = build/synth
+SYNTH_SDC    = constraints/sgpm_func.sdc
+RTL_FILES    = rtl/sgpm_pkg.sv $(filter-out rtl/sgpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: synth equiv sta tools-force
+
+synth: $(SYNTH_DIR)/sgpm.v
+
+# The stamp changes only with the content of the inputs, LANES or the command
+# line, so a file that is touched but not edited starts no synthesis.
+$(SYNTH_DIR)/inputs.sha256: tools-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_RUN) LANES=$(LANES) $(SYNTH_SDC)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(SYNTH_DIR)/sgpm.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(SYNTH_DIR)/stages
+	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/vt.rpt
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# A placed netlist is checked with EQUIV_NETLIST=path (scan stitched, so its
+# scan_out is taken off both sides) and EQUIV_IGNORED naming its fill or tap
+# cells. The checker refuses paths through links and inputs in its own folder,
+# so it runs in the real folder with the inputs one level below.
+EQUIV_DIR     = build/equiv
+EQUIV_NETLIST ?= $(SYNTH_DIR)/sgpm.v
+EQUIV_HINTS   ?= $(SYNTH_DIR)/stages
+EQUIV_IGNORED ?=
+EQUIV_STRIP   = perl -0777 -pe 's{^(module\s+sgpm\s*\()(.*?)(\);)}{$$1 . join(", ", grep { $$_ ne "scan_out" } split(/\s*,\s*/, $$2 =~ s/^\s+|\s+$$//gr)) . $$3}mse; s{^(\s*)output(\s+\[15:0\])?\s+scan_out;}{$$1wire$$2 scan_out;}m'
+
+empty  :=
+space  := $(empty) $(empty)
+comma  := ,
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_REF) --top sgpm $(addprefix --lib ,$(SS_LIBS)) -G LANES=$(LANES) --ignore-assertions \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	$(EQUIV_STRIP) $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	@grep -q 'wire \[15:0\] scan_out;' $(EQUIV_DIR)/in/net.v || { echo "scan_out not found in $(EQUIV_NETLIST)"; exit 1; }
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'sgpm'"; \
+	   echo "verilog_design2_top: 'sgpm'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SS_LIBS)))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'hclk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "reset: {rst_n: 0, hresetn: 0}"; \
+	   echo "reset_cycles: 4"; \
+	   $(if $(EQUIV_IGNORED),echo "ignored_cells: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_IGNORED)))]";) \
+	   echo "hints: ['in/hints']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 7200"; } > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.log; exit $$status
+
+# ============================================================================
+# Timing of the synthesized netlist
+# ============================================================================
+
+STA_DIR = build/sta
+
+sta: $(SYNTH_DIR)/sgpm.v
+	@mkdir -p $(STA_DIR)
+	for mode in func shift; do \
+	  NETLIST=$(SYNTH_DIR)/sgpm.v SDC=constraints/sgpm_$$mode.sdc REPORTS=$(STA_DIR)/$$mode \
+	    $(STA_RUN) > $(STA_DIR)/$$mode.log 2>&1 || { tail -20 $(STA_DIR)/$$mode.log; exit 1; }; \
+	  cat $(STA_DIR)/$$mode/summary.rpt; \
+	done
