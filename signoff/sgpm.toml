@@ -89,3 +89,49 @@ reason = "ENABLE and the snapshot request into clk; the acknowledge and the stat
 scheme = "qualified"
 from   = ["u_status_xfer.snap_count", "u_status_xfer.snap_latency", "u_status_xfer.snap_error"]
 reason = "snapshot registers held stable while the synchronised acknowledge enables their capture in hclk"
+
+# ============================================================================
+# Port budgets in shift and on the scan ports
+# ============================================================================
+
+# The functional budgets are kept in shift, where every port is still timed
+[[timing.port]]
+name      = "org_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "nbr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name      = "hresetn"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+
+# Scan ports: the tester's budget is half a functional period
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
