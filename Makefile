@@ -163,3 +163,10 @@ check-floorplan-selftest:
 	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan_bad --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
 layout-force:
+
+# ============================================================================
+# Checks and continuous integration
+# ============================================================================
+
+include flow/checks.mk
+include flow/ci.mk
