@@ -75,18 +75,18 @@ module sgpm_latency_check
 
   // A missing cost fails here too, once the open stamp ages past the bound.
   a_bound : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     pending |-> age <= 8'(LATENCY_BOUND)
   ) else $error("sgpm_latency_check: cost %0d cycles after the last read, bound %0d",
                 $sampled(age), LATENCY_BOUND);
 
   a_orphan : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     cost_valid |-> pending
   ) else $error("sgpm_latency_check: cost without a last read");
 
   a_room : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     last_read |-> count < (PTR_BITS+1)'(DEPTH)
   ) else $error("sgpm_latency_check: too many candidates open");
 

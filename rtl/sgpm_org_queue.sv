@@ -150,12 +150,12 @@ module sgpm_org_queue
   // ==========================================================================
 
   a_pop_empty : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     org_pop |-> org_avail
   ) else $error("sgpm_org_queue: pop without an original beat");
 
   a_overflow : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     count <= 3'(DEPTH)
   ) else $error("sgpm_org_queue: FIFO overflow");
 

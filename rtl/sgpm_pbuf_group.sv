@@ -128,7 +128,7 @@ module sgpm_pbuf_group
 
   // Writes go to the set that is not being read, so a macro never sees both.
   a_port_conflict : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     (read_hit & macro_we) == 4'b0
   ) else $error("sgpm_pbuf_group: read and write on the same macro");
 

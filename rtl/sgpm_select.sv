@@ -224,22 +224,22 @@ module sgpm_select
   end
 
   a_credit : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     credit_take |-> credit_avail
   ) else $error("sgpm_select: credit taken without one available");
 
   a_header : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     rh_push == credit_take
   ) else $error("sgpm_select: result header without its credit");
 
   a_cost_count : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     cost_valid && cost_last_cu |-> cost_count + 4'd1 == header_ncand[done_ptr]
   ) else $error("sgpm_select: candidate count differs from the header");
 
   a_cost_order : assert property (
-    @(posedge clk) disable iff (core_rst)
+    @(posedge clk) disable iff (core_rst !== 1'b0)
     cost_valid |-> {1'b0, cost_cand} == cost_count
   ) else $error("sgpm_select: costs out of candidate order");
 
