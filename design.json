@@ -72,7 +72,9 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=misaligned",
-      "+test=edge"
+      "+test=edge",
+      "+test=test_mode",
+      "+test=handover"
     ],
     "timescale": "1ns/1ps"
   },

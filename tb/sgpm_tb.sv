@@ -28,8 +28,13 @@ module sgpm_tb;
   localparam logic [11:0] REG_LATENCY  = 12'h014;
   localparam logic [11:0] REG_CONFIG   = 12'h018;
 
-  localparam logic [31:0] ID_VALUE   = 32'h5347_504D;
+  localparam logic [31:0] ID_VALUE      = 32'h5347_504D;
   localparam int          LATENCY_BOUND = 22;
+
+  // LATENCY counts to the cost's arrival at the selector, so it is one cycle
+  // short of the pipeline depth that includes the selector update.
+  localparam int          LATENCY_16    = 16;
+  localparam int          LATENCY_8     = 17;
 
   localparam logic [2:0] SIZE_BYTE = 3'd0;
   localparam logic [2:0] SIZE_HALF = 3'd1;
@@ -133,6 +138,8 @@ module sgpm_tb;
   longint      cycle = 0;
   longint      watchdog_cycles = 600000;
   logic [31:0] rand_state = 32'h1;
+  int          lanes = 16;
+  int          latency_expected = LATENCY_16;
 
   function automatic logic [31:0] rand32();
     rand_state = rand_state ^ (rand_state << 13);
@@ -279,6 +286,7 @@ module sgpm_tb;
   int  org_sent   = 0;
   int  org_limit  = 0;
   bit  org_fire   = 1'b0;
+  longint org_release = 0;
 
   int  res_cu     = 0;
   int  res_cu_end = 0;
@@ -286,6 +294,7 @@ module sgpm_tb;
   int  headers    = 0;
   longint first_cmd_cycle = -1;
   longint last_res_cycle  = 0;
+  longint result_cycle [CU_MAX];
 
   bit  header_block    = 1'b0;
   bit  cmd_quiet_check = 1'b0;
@@ -340,7 +349,8 @@ module sgpm_tb;
     end
     if (org_valid && !org_fire && sources_on) begin
       org_valid = 1'b1;
-    end else if (sources_on && org_cu < org_cu_end && org_sent < org_limit && !chance(org_stall)) begin
+    end else if (sources_on && org_cu < org_cu_end && org_sent < org_limit && cycle >= org_release &&
+                 !chance(org_stall)) begin
       org_valid = 1'b1;
       org_data = org_mem[cu_org(org_cu) + org_word];
     end else begin
@@ -369,6 +379,7 @@ module sgpm_tb;
                      data[25:23], data[22:0], data[51:49], data[48:26], data[60],
                      expected[25:23], expected[22:0], expected[51:49], expected[48:26], expected[60]));
     end
+    result_cycle[res_cu] = cycle + 1;
     res_cu++;
     results++;
     last_res_cycle = cycle + 1;
@@ -439,23 +450,30 @@ module sgpm_tb;
   longint reset_high_edge       = 0;
   longint first_cmd_after_reset = -1;
   bit     reset_watch           = 1'b0;
+  bit     reset_direct          = 1'b0;
 
   // E = first edge sampling rst_n low, R = first edge sampling it high again.
-  // Readies and res_valid are low in the cycles after edges E+1 .. R+1, and
-  // the neighbour and original ports take a transfer at edge R+3.
+  // Through the synchroniser, readies and res_valid are low in the cycles
+  // after edges E+1 .. R+1 and the neighbour and original ports take a
+  // transfer at edge R+3. With test_mode = 1 the reset bypasses the
+  // synchroniser: low after edges E .. R-1, transfer at edge R+1.
   always @(negedge clk) begin
+    longint low_from;
+    longint low_to;
+    low_from = reset_direct ? reset_low_edge : reset_low_edge + 1;
+    low_to   = reset_direct ? reset_high_edge - 1 : reset_high_edge + 1;
     if (reset_watch) begin
-      if (cycle >= reset_low_edge + 1 && cycle <= reset_high_edge + 1) begin
+      if (cycle >= low_from && cycle <= low_to) begin
         if (cmd_ready || nbr_ready || org_ready || res_valid)
           fail($sformatf("ready or res_valid high %0d cycles after E (cmd %b nbr %b org %b res %b)",
                          cycle - reset_low_edge, cmd_ready, nbr_ready, org_ready, res_valid));
       end
-      if (cycle == reset_high_edge + 2) begin
+      if (cycle == low_to + 1) begin
         if (!(nbr_valid && nbr_ready && org_valid && org_ready))
-          fail($sformatf("no neighbour and original transfer at edge R+3 (nbr %b/%b org %b/%b)",
-                         nbr_valid, nbr_ready, org_valid, org_ready));
+          fail($sformatf("no neighbour and original transfer at edge R+%0d (nbr %b/%b org %b/%b)",
+                         low_to + 2 - reset_high_edge, nbr_valid, nbr_ready, org_valid, org_ready));
       end
-      if (cycle > reset_high_edge && first_cmd_after_reset < 0 && cmd_valid && cmd_ready)
+      if (cycle >= reset_high_edge && first_cmd_after_reset < 0 && cmd_valid && cmd_ready)
         first_cmd_after_reset = cycle + 1;
     end
   end
@@ -481,6 +499,7 @@ module sgpm_tb;
     stop_sources();
     @(negedge clk);
     rst_n = 1'b0;
+    cmd_quiet_check = 1'b0;
     reset_low_edge = cycle + 1;
     reset_high_edge = 64'h7FFF_FFFF_FFFF;
     first_cmd_after_reset = -1;
@@ -504,9 +523,9 @@ module sgpm_tb;
     rst_n = 1'b1;
     reset_high_edge = cycle + 1;
     wait_clk(12);
-    if (first_cmd_after_reset < 0 || first_cmd_after_reset > reset_high_edge + 6)
-      fail($sformatf("no command transfer within 6 cycles of R (first at R+%0d)",
-                     first_cmd_after_reset - reset_high_edge));
+    if (first_cmd_after_reset < 0 || first_cmd_after_reset > reset_high_edge + (reset_direct ? 4 : 6))
+      fail($sformatf("no command transfer within %0d cycles of R (first at R+%0d)",
+                     reset_direct ? 4 : 6, first_cmd_after_reset - reset_high_edge));
     else
       $display("reset: first command transfer at R+%0d", first_cmd_after_reset - reset_high_edge);
     reset_watch = 1'b0;
@@ -602,6 +621,12 @@ module sgpm_tb;
     poll_reg(REG_STATUS, 32'h1, 32'h1, 20, "STATUS.ENABLED after ENABLE");
   endtask
 
+  // The pipeline after the issue point never stalls, so every candidate
+  // shows the same latency and the maximum is exact.
+  task automatic check_latency(string what);
+    poll_reg(REG_LATENCY, latency_expected, 32'hFFFF_FFFF, 20, {"LATENCY ", what});
+  endtask
+
   // ==========================================================================
   // Runs
   // ==========================================================================
@@ -630,6 +655,7 @@ module sgpm_tb;
     $display("FIGURE latency_max %0d", value[7:0]);
     if (value[7:0] == 0 || value[7:0] > LATENCY_BOUND || value[31:8] != 0)
       fail($sformatf("LATENCY reads %h, expected 1..%0d", value, LATENCY_BOUND));
+    check_latency("after the workload");
     if (ctu_cycles > 16000) fail($sformatf("%0d cycles per CTU exceed 16000", ctu_cycles));
     expect_reg(REG_STATUS, 32'h1, 32'hF, "STATUS after the workload");
     expect_reg(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after the workload");
@@ -642,6 +668,7 @@ module sgpm_tb;
     enable_engine();
     run_stream(0, n_cu, 200000, "stalls");
     poll_reg(REG_CU_COUNT, n_cu, 32'hFFFF_FFFF, 20, "CU_COUNT after stalls");
+    check_latency("after stalls");
     expect_reg(REG_STATUS, 32'h1, 32'hF, "STATUS after stalls");
   endtask
 
@@ -682,6 +709,7 @@ module sgpm_tb;
     wait_clk(20);
     if (res_cu != n_cu) fail($sformatf("stream ended at CU %0d of %0d", res_cu, n_cu));
     poll_reg(REG_CU_COUNT, n_cu - restart, 32'hFFFF_FFFF, 20, "CU_COUNT since the last core reset");
+    check_latency("since the last core reset");
     expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the core resets");
     poll_reg(REG_STATUS, 32'h1, 32'hF, 20, "STATUS at the end");
   endtask
@@ -722,6 +750,8 @@ module sgpm_tb;
     wait_results(n_cu, 100000, "after ENABLE is set again");
     wait_clk(20);
     if (results != n_cu) fail($sformatf("%0d results, expected %0d", results, n_cu));
+    poll_reg(REG_CU_COUNT, n_cu, 32'hFFFF_FFFF, 20, "CU_COUNT across the fabric reset");
+    check_latency("across the fabric reset");
   endtask
 
   task automatic run_registers();
@@ -735,7 +765,7 @@ module sgpm_tb;
     expect_reg(REG_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR reset");
     expect_reg(REG_CU_COUNT, 32'h0, 32'hFFFF_FFFF, "CU_COUNT reset");
     expect_reg(REG_LATENCY, 32'h0, 32'hFFFF_FFFF, "LATENCY reset");
-    expect_reg(REG_CONFIG, 32'd16, 32'hFFFF_FFFF, "CONFIG");
+    expect_reg(REG_CONFIG, lanes, 32'hFFFF_FFFF, "CONFIG");
 
     // RAZ/WI and read-only registers
     foreach (unused[i]) begin
@@ -746,7 +776,7 @@ module sgpm_tb;
       if (addr != REG_CTRL && addr != REG_ERROR) ahb_write(addr, SIZE_WORD, 32'hFFFF_FFFF);
     end
     expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
-    expect_reg(REG_CONFIG, 32'd16, 32'hFFFF_FFFF, "CONFIG after a write");
+    expect_reg(REG_CONFIG, lanes, 32'hFFFF_FFFF, "CONFIG after a write");
     expect_reg(REG_CU_COUNT, 32'h0, 32'hFFFF_FFFF, "CU_COUNT after a write");
     expect_reg(REG_LATENCY, 32'h0, 32'hFFFF_FFFF, "LATENCY after a write");
     expect_reg(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writes elsewhere");
@@ -793,6 +823,7 @@ module sgpm_tb;
     ahb_read(REG_LATENCY, SIZE_WORD, value);
     if (value[7:0] == 0 || value[7:0] > LATENCY_BOUND || value[31:8] != 0)
       fail($sformatf("LATENCY reads %h", value));
+    check_latency("after traffic");
     poll_reg(REG_ERROR, expected_errors, 32'hFFFF_FFFF, 20, "ERROR after traffic");
     expect_reg(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after traffic");
 
@@ -833,13 +864,14 @@ module sgpm_tb;
       end else begin
         while (cmd_pos <= halt) @(posedge clk);
         wait_clk(20);
+        // cmd_ready must stay low from here until the core reset below
         cmd_quiet_check = 1'b1;
         wait_clk(600);
-        cmd_quiet_check = 1'b0;
         if (cmd_pos > halt + 3)
           fail($sformatf("%0d command beats taken after the sequence error", cmd_pos - halt - 1));
         poll_reg(REG_STATUS, 32'h8, 32'h8, 20, "STATUS.HALTED");
         poll_reg(REG_ERROR, 32'h1, 32'h1, 20, "ERROR.SEQUENCE");
+        check_latency($sformatf("with segment %0d halted", s));
       end
       if (results != base + expected_in(seg_first(s), seg_last(s)))
         fail($sformatf("segment %0d: %0d results, expected %0d", s, results - base,
@@ -849,6 +881,8 @@ module sgpm_tb;
         set_stalls(10, 10, 10, 10);
       end
     end
+    cmd_quiet_check = 1'b0;
+    poll_reg(REG_STATUS, 32'h0, 32'h8, 20, "STATUS.HALTED after the last core reset");
     poll_reg(REG_ERROR, expected_errors, 32'hFFFF_FFFF, 20, "ERROR at the end");
   endtask
 
@@ -859,6 +893,121 @@ module sgpm_tb;
     run_stream(0, n_cu, 100000, "edge");
     poll_reg(REG_ERROR, expected_errors, 32'hFFFF_FFFF, 20, "ERROR after the edge cases");
     poll_reg(REG_CU_COUNT, n_cu, 32'hFFFF_FFFF, 20, "CU_COUNT after the edge cases");
+    check_latency("after the edge cases");
+  endtask
+
+  task automatic run_test_mode();
+    load_case("test_mode");
+    set_stalls(10, 10, 10, 10);
+    enable_engine();
+    @(negedge clk);
+    test_mode = 1'b1;
+    reset_direct = 1'b1;
+
+    // one CU size per segment, a direct core reset between segments
+    for (int s = 0; s < n_segments; s++) begin
+      if (s == 0) begin
+        start_sources(seg_first(s), seg_last(s));
+        wait_clk(20);
+        if (nbr_pos == cu_nbr(seg_first(s))) begin
+          fail("no neighbour beat taken with test_mode = 1 and rst_n high");
+          finish_run();
+        end
+      end else begin
+        core_reset(seg_first(s), seg_last(s), 24);
+      end
+      wait_results(restart_results + expected_in(seg_first(s), seg_last(s)), 50000,
+                   $sformatf("test_mode segment %0d", s));
+      wait_clk(20);
+      if (res_cu != seg_last(s)) fail($sformatf("segment %0d ended at CU %0d", s, res_cu));
+      poll_reg(REG_CU_COUNT, seg_last(s) - seg_first(s), 32'hFFFF_FFFF, 20,
+               $sformatf("CU_COUNT after test_mode segment %0d", s));
+      check_latency($sformatf("after test_mode segment %0d", s));
+      restart_results = results;
+    end
+
+    // back to the synchroniser, with a reset in the middle of the traffic
+    @(negedge clk);
+    test_mode = 1'b0;
+    reset_direct = 1'b0;
+    start_sources(0, n_cu);
+    wait_results(restart_results + 3, 50000, "before the last core reset");
+    core_reset(-1, n_cu, 24);
+    wait_results(restart_results + expected_in(restart_cu, n_cu), 100000, "after the last core reset");
+    wait_clk(20);
+    if (res_cu != n_cu) fail($sformatf("stream ended at CU %0d of %0d", res_cu, n_cu));
+    poll_reg(REG_CU_COUNT, n_cu - restart_cu, 32'hFFFF_FFFF, 20, "CU_COUNT at the end");
+    check_latency("at the end");
+    poll_reg(REG_STATUS, 32'h1, 32'hF, 20, "STATUS at the end");
+  endtask
+
+  // Runs CUs 0 and 1 from a core reset, with the originals held until edge
+  // R + delay, and returns both result edges counted from R.
+  task automatic handover_trial(int delay, output longint first, output longint second);
+    int base;
+    stop_sources();
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(4);
+    org_release = 64'h7FFF_FFFF_FFFF;
+    base = results;
+    start_sources(0, 2);
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_high_edge = cycle + 1;
+    org_release = reset_high_edge + delay;
+    wait_results(base + 2, 5000, $sformatf("handover trial with delay %0d", delay));
+    first = result_cycle[0] - reset_high_edge;
+    second = result_cycle[1] - reset_high_edge;
+    org_release = 0;
+  endtask
+
+  // The issue takes a CU from the predictor while the CU before it reads
+  // its last word. Holding the originals back moves that last read over the
+  // hand-over. One cycle more of delay may cost a result at most one cycle
+  // and must never bring it earlier.
+  task automatic run_handover();
+    longint first [2];
+    longint second [2];
+    longint flat;
+    longint rise;
+    int knee;
+    int steps [2];
+    load_case("handover");
+    set_stalls(0, 0, 0, 0);
+    enable_engine();
+
+    // locate the hand-over: CU 1 waits for its prediction when the originals
+    // come early and for CU 0 when they come late
+    handover_trial(0, first[0], flat);
+    handover_trial(400, first[0], rise);
+    rise = rise - 400;
+    knee = int'(flat - rise);
+    $display("handover: CU 1 result at R+%0d with early originals, R+delay+%0d with late ones",
+             flat, rise);
+    if (knee < 8 || knee > 300) begin
+      fail($sformatf("hand-over point at delay %0d, outside the sweep", knee));
+      return;
+    end
+
+    steps = '{0, 0};
+    for (int delay = knee - 8; delay <= knee + 4; delay++) begin
+      handover_trial(delay, first[1], second[1]);
+      if (delay > knee - 8) begin
+        if (first[1] < first[0] || first[1] > first[0] + 1)
+          fail($sformatf("CU 0 result at R+%0d with delay %0d, R+%0d with one cycle less",
+                         first[1], delay, first[0]));
+        if (second[1] < second[0] || second[1] > second[0] + 1)
+          fail($sformatf("CU 1 result at R+%0d with delay %0d, R+%0d with one cycle less",
+                         second[1], delay, second[0]));
+        steps[second[1] - second[0] == 1]++;
+      end
+      first[0] = first[1];
+      second[0] = second[1];
+    end
+    if (steps[0] == 0 || steps[1] == 0)
+      fail($sformatf("sweep missed the hand-over (%0d flat, %0d rising steps)", steps[0], steps[1]));
+    check_latency("after the hand-over sweep");
   endtask
 
   // ==========================================================================
@@ -866,6 +1015,7 @@ module sgpm_tb;
   // ==========================================================================
 
   initial begin
+    logic [31:0] config_value;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rand_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -881,6 +1031,11 @@ module sgpm_tb;
     wait_clk(8);
     bench_live = 1'b1;
 
+    ahb_read(REG_CONFIG, SIZE_WORD, config_value);
+    lanes = int'(config_value);
+    if (lanes != 16 && lanes != 8) fail($sformatf("CONFIG reads %h, expected 16 or 8", config_value));
+    latency_expected = (lanes == 8) ? LATENCY_8 : LATENCY_16;
+
     case (test_name)
       "workload":     run_workload();
       "stalls":       run_stalls();
@@ -889,6 +1044,8 @@ module sgpm_tb;
       "registers":    run_registers();
       "misaligned":   run_misaligned();
       "edge":         run_edge();
+      "test_mode":    run_test_mode();
+      "handover":     run_handover();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -341,6 +341,25 @@ def case_edge():
     return case
 
 
+def case_handover():
+    case = Case("handover", 71)
+    add_random_cu(case, 0, 2, 3, 2, 2, model.AVAIL_ALL)
+    add_random_cu(case, 0, 3, 3, 4, 3, model.AVAIL_ALL)
+    return case
+
+
+def case_test_mode():
+    case = Case("test_mode", 81)
+    rng = case.rng
+    for size, count in ((0, 4), (1, 3), (2, 2)):
+        grid = (1, 2, 4)[size]
+        for _ in range(count):
+            add_random_cu(case, size, rng.randrange(0, 8, grid), rng.randrange(0, 8, grid),
+                          rng.randint(1, 4), rng.randint(1, 8))
+        case.end_segment()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls_1": lambda: case_stalls(1),
@@ -350,6 +369,8 @@ CASES = {
     "registers": case_registers,
     "misaligned": case_misaligned,
     "edge": case_edge,
+    "handover": case_handover,
+    "test_mode": case_test_mode,
 }
 
 
