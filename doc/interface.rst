@@ -226,7 +226,7 @@ Offset  Name      Access  Reset       Contents
 0x008   STATUS    RO                  [0] ENABLED, [1] BUSY, [2] CORE_RESET, [3] HALTED
 0x00C   ERROR     RW1C    0           [0] SEQUENCE, [1] MODE, [2] SLOT, [3] POSITION, [4] SIZE
 0x010   CU_COUNT  RO      0           results delivered since the last core reset, 32 bits, wraps
-0x014   LATENCY   RO      0           [7:0] largest number of cycles from a candidate's last read to its cost
+0x014   LATENCY   RO      0           [7:0] largest count of cycles from a last read to the cost at the selector
 0x018   CONFIG    RO      LANES       [4:0] LANES (16 or 8)
 other             RAZ/WI
 ======  ========  ======  ==========  =======================================================================

@@ -279,9 +279,15 @@ Spare against the bound of 22                                        5        4
 The spare cycles are kept for wire stages found in placement. The first
 candidates are the read buses from the macro channels to the group select. They
 run about 80 um, that is half a channel (10 um), the inner macro column (33 um)
-and half the central column (37 um). The assertion ``sgpm_latency_check`` checks
-the bound in each testbench run and measures the maximum for the LATENCY
-register.
+and half the central column (37 um).
+
+The assertion ``sgpm_latency_check`` counts from the cycle in which the
+candidate's last read is issued to the cycle in which its cost is presented to
+the selector, so it counts every stage of the table but the selector update.
+It fails a testbench run when that count exceeds 22, and the LATENCY register
+shows the largest count since the last core reset. The RTL gives 16 at 16 lanes
+and 17 at 8 lanes, that is 17 and 18 with the selector update, as the table
+plans (``+test=workload`` and the LATENCY checks of every bench run).
 
 Schedule and throughput
 -----------------------
