@@ -5,8 +5,10 @@
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
-PYTHON   ?= python3
-OPENROAD ?= openroad
+PYTHON    ?= python3
+PYTHON_EXE ?= python3
+OPENROAD  ?= openroad
+TOP        = sgpm
 
 .DEFAULT_GOAL := place
 
@@ -28,6 +30,16 @@ LAYOUT_LIBS  = $(foreach vt,LVT RVT SLVT, \
                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
                $(KIT_LIB_DIR)/fakeram7_64x256.lib \
                $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+LAYOUT_LIBS_FAST = $(foreach vt,LVT RVT SLVT, \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                 $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz) \
+               $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+               $(KIT_LIB_DIR)/fakeram7_64x256.lib \
+               $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+KIT_GDS      = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ============================================================================
 # Layout
@@ -38,17 +50,26 @@ LAYOUT_NETLIST ?= build/synth/sgpm.v
 LAYOUT_SDC     ?= constraints/sgpm_func.sdc
 SDC_FILES       = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
 
-export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LAYOUT_LIBS LAYOUT_DIR LAYOUT_NETLIST LAYOUT_SDC
+REPAIR_SDC      = flow/layout.sdc
+
+export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LAYOUT_LIBS LAYOUT_LIBS_FAST LAYOUT_DIR LAYOUT_NETLIST \
+  LAYOUT_SDC REPAIR_SDC
 
 STAMPS    = $(LAYOUT_DIR)/stamps
 REPORTS   = $(LAYOUT_DIR)/reports
 LOGS      = $(LAYOUT_DIR)/logs
 FLOW_BASE = flow/common.tcl flow/settings.tcl
 
-.PHONY: floorplan place ci ci-flow check-floorplan check-floorplan-selftest layout-force
+.PHONY: floorplan place cts route final gds views signoff route-check ci ci-flow check-floorplan \
+  check-floorplan-selftest layout-force
 
 floorplan: $(REPORTS)/ir_drop.rpt
 place: $(REPORTS)/place_summary.rpt $(LAYOUT_DIR)/place.png
+cts: $(REPORTS)/clock_4_cts.slow.rpt $(REPORTS)/clock_4_cts.fast.rpt
+route: $(LAYOUT_DIR)/5_2_route.odb
+final: $(REPORTS)/final_summary.slow.rpt $(REPORTS)/final_summary.fast.rpt \
+  $(REPORTS)/clock_6_final.slow.rpt $(REPORTS)/clock_6_final.fast.rpt $(LAYOUT_DIR)/final.png
+gds: $(LAYOUT_DIR)/6_final.gds
 ci-flow: $(REPORTS)/ci_checks.rpt
 check-floorplan: $(REPORTS)/check_floorplan.rpt
 ci: ci-flow check-floorplan check-floorplan-selftest
@@ -145,6 +166,115 @@ $(STAMPS)/place_image.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb flow/place_image.tc
 $(LAYOUT_DIR)/place.png: $(STAMPS)/place_image.sha256
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/place_image.tcl > $(LOGS)/place_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/place_image.log; exit 1; }
+
+# Clock trees, macro clock taps and repair at both corners
+REPAIR_BASE = $(FLOW_BASE) $(SDC_FILES) $(REPAIR_SDC)
+
+$(STAMPS)/cts.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb flow/cts.tcl $(REPAIR_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,cts)
+	@grep -h '^cts: setup' $(LOGS)/cts.log
+
+# Insertion delay and skew, one corner a session
+define clock_report
+$(STAMPS)/clock_$(1).$(2).sha256: $(LAYOUT_DIR)/$(1).odb flow/clock_report.tcl $(REPAIR_BASE) layout-force
+	$$(update_stamp)
+
+$(REPORTS)/clock_$(1).$(2).rpt: $(STAMPS)/clock_$(1).$(2).sha256 $(if $(filter 6_final,$(1)),$(REPORTS)/final_summary.$(2).rpt)
+	@mkdir -p $(LOGS); echo "layout: clock report $(1) $(2)"
+	CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=$(2) $$(PNR_RUN) flow/clock_report.tcl \
+	  > $(LOGS)/clock_$(1).$(2).log 2>&1 || { tail -30 $(LOGS)/clock_$(1).$(2).log; exit 1; }
+endef
+$(foreach stage,4_cts 6_final,$(foreach corner,slow fast,$(eval $(call clock_report,$(stage),$(corner)))))
+
+# Global routes
+$(STAMPS)/global_route.sha256: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(REPAIR_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha256
+	$(call run_stage,global_route)
+	@grep -h 'GRT-9010\|GRT-9011\|^global route' $(LOGS)/global_route.log
+
+# Detailed routes
+$(STAMPS)/detail_route.sha256: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(REPAIR_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/detail_route.sha256
+	$(call run_stage,detail_route)
+
+# Antenna check, fill and the final netlist
+$(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl $(FLOW_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/finish.sha256
+	$(call run_stage,finish)
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
+# Extracted timing, one corner a session
+define final_report
+$(REPORTS)/final_summary.$(1).rpt: $(LAYOUT_DIR)/6_final.odb flow/final_report.tcl
+	@mkdir -p $(LOGS); echo "layout: final report $(1)"
+	REPORT_CORNER=$(1) $$(PNR_RUN) flow/final_report.tcl > $(LOGS)/final_report.$(1).log 2>&1 \
+	  || { tail -30 $(LOGS)/final_report.$(1).log; exit 1; }
+	@grep -h '^final' $(LOGS)/final_report.$(1).log
+endef
+$(foreach corner,slow fast,$(eval $(call final_report,$(corner))))
+
+# Stream out
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
+	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --gds $(KIT_GDS) --black-box 'fake(ram|regfile).*' --top $(TOP) --out $@ > $(LOGS)/gds_merge.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds_merge.log; exit 1; }
+	@tail -2 $(LOGS)/gds_merge.log
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(LOGS)/final_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_image.log; exit 1; }
+
+# ============================================================================
+# Views
+# ============================================================================
+
+VIEWS_DIR = build/views
+VIEWS     = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
+  $(foreach corner,slow fast,$(VIEWS_DIR)/$(TOP).$(corner).lib $(VIEWS_DIR)/$(TOP).$(corner).spef)
+
+views: $(VIEWS)
+
+# Each corner in a session of its own: with both loaded, the fast view takes
+# the slow clock-to-output.
+define corner_view
+$(VIEWS_DIR)/$(TOP).$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef &: $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR) $(LOGS); echo "layout: views $(1)"
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) $$(PNR_RUN) flow/views.tcl > $(LOGS)/views.$(1).log 2>&1 \
+	  || { tail -30 $(LOGS)/views.$(1).log; exit 1; }
+endef
+$(foreach corner,slow fast,$(eval $(call corner_view,$(corner))))
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_DIR) $(LOGS); echo "layout: views abstract"
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/views.abstract.log 2>&1 \
+	  || { tail -30 $(LOGS)/views.abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+SIGNOFF_CONFIG = signoff/sgpm.toml
+
+signoff: gds final views
+	signoff run $(SIGNOFF_CONFIG)
+
+# Slack, limits and clocks of the routed layout
+route-check: gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/route_check -j 4
 
 # Floorplan and scan targets
 CHECK_ARGS = --placed $(LAYOUT_DIR)/3_4_place_dp.def --swapped $(LAYOUT_DIR)/3_1_scan_swap.def \

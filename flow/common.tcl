@@ -13,7 +13,10 @@ proc fail {message} {
   exit 1
 }
 
-proc load_kit {} {
+proc load_kit {{corners {}}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef $::env(TECH_LEF)
   foreach lef $::env(SC_LEFS) {
     read_lef $lef
@@ -21,13 +24,31 @@ proc load_kit {} {
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(LAYOUT_LIBS) {
-    read_liberty $lib
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      foreach lib [corner_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    foreach lib [corner_libs [expr {[llength $corners] ? $corners : "slow"}]] {
+      read_liberty $lib
+    }
   }
 }
 
-proc load_stage {name} {
-  load_kit
+# Liberty of one corner; the macros have a typical view alone, read under a
+# name of its own at each corner (see layout_corner_libs in the Makefile)
+proc corner_libs {corner} {
+  switch -- $corner {
+    slow    { return $::env(LAYOUT_LIBS) }
+    fast    { return $::env(LAYOUT_LIBS_FAST) }
+    default { fail "unknown corner $corner" }
+  }
+}
+
+proc load_stage {name {corners {}}} {
+  load_kit $corners
   read_db [file join $::layout_dir $name.odb]
 }
 
@@ -36,8 +57,11 @@ proc save_stage {name} {
   write_def [file join $::layout_dir $name.def]
 }
 
-proc load_timing {} {
-  read_sdc $::env(LAYOUT_SDC)
+proc load_timing {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(LAYOUT_SDC)
+  }
+  read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

@@ -7,9 +7,10 @@
 # ============================================================================
 
 set top_module        sgpm
+set corners           {slow fast}
 set site_name         asap7sc7p5t
 set tap_master        TAPCELL_ASAP7_75t_L
-set thread_count      4
+set thread_count      8
 
 # ============================================================================
 # Floorplan
@@ -20,7 +21,9 @@ set util_tolerance    0.01
 set die_aspect        1.4
 set core_margin       2.16
 set outline_grid_x    0.432
-set outline_grid_y    0.54
+# Eight rows, so that a regfile flush with the core's top edge has its M4
+# pins on the M4 tracks
+set outline_grid_y    2.16
 set macro_grid_y      2.16
 
 # Prediction sets: two 2 x 2 groups with the macro pins facing a channel
@@ -114,7 +117,7 @@ set m9_resistance     8.9e-3
 # ============================================================================
 
 set signal_layers     M2-M7
-set clock_layers      M4-M7
+set clock_layers      M5-M7
 set power_only_layers {M8 M9}
 set supply_pin_layer  M9
 
@@ -130,3 +133,25 @@ set scan_buffer       BUFx4_ASAP7_75t_L
 set scan_out_buffer   BUFx2_ASAP7_75t_L
 set scan_fanout       24
 set flop_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+set clock_wire_layer      M5
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_buffers         BUFx12f_ASAP7_75t_L
+set clock_max_skew        30
+set macro_clock_names     {clk rclk wclk}
+set macro_clock_levels_up 5
+set macro_clock_buffer    BUFx12f_ASAP7_75t_L
+set setup_margin          0
+set hold_margin           5
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_adjustment      0.25
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                           FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
