@@ -26,23 +26,24 @@ The sizing parameter ``LANES`` is the number of samples per cycle through the
 blend and the Hadamard transform. It is 16 by default and 8 is accepted, because
 the transform works on groups of eight samples.
 
-The main figures are given in the following table. Figures marked planned have
-not yet been measured on the implementation.
+The main figures are given in the following table. Measured values come
+from the first routed layout and its whole sign-off run, or from the bench,
+as the run records say.
 
-===================================  ==================  =========  =======
+===================================  ==================  =========  =======================
 Figure                               Value               Limit      Status
-===================================  ==================  =========  =======
-Core clock ``clk``                   1.0 GHz             1.0 GHz    planned
-Fabric clock ``hclk``                500 MHz             500 MHz    planned
-Placed standard cells                about 50,000                   planned
+===================================  ==================  =========  =======================
+Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+28.6 ps)
+Fabric clock ``hclk``                500 MHz             500 MHz    met
+Placed standard cells                47,959                         measured
 SRAM macros                          10                             fixed
-Core outline                         about 247 x 176 um             planned
-Starting utilisation                 46%                 46%        planned
-Cycles per CTU, sustained, 16 lanes  11,000 or fewer     16,000     planned
-Last read to selector, 16 / 8 lanes  17 / 18 cycles      22 cycles  planned
-SLVT share of cells                  25% or less         25%        planned
-Static drop per rail                 2% or less          2%         planned
-===================================  ==================  =========  =======
+Die outline                          254.02 x 181.44 um             measured
+Starting utilisation                 45.6%               46%        measured
+Cycles per CTU, sustained, 16 lanes  8,642               16,000     measured
+Last read to selector, 16 / 8 lanes  17 / 18 cycles      22 cycles  16 + 1 measured at 16
+SLVT share of cells                  4.0%                25%        measured (placed)
+Static drop per rail                 2.68% (VDD)         2%         open
+===================================  ==================  =========  =======================
 
 Algorithm
 =========
