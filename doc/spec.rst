@@ -448,7 +448,16 @@ core is derived as follows::
    width  = 1.4 x 176.3                   = 246.8 um
 
 The core is therefore about 247 x 176 um. The macros take 30% of it and the
-cells 16% at the floorplan. The outline is frozen at RTL freeze.
+cells 16% at the floorplan. The scan-inserted netlist of the RTL at freeze
+holds 7,166 um2 of cells, so the flow sizes the die from that figure, with the
+die 1.4 times its height, the core 2.16 um inside it and the core height a
+multiple of eight rows (so that the regfile pins fall on the M4 tracks)::
+
+   die    = 254.02 x 181.44 um            = 46,089 um2
+   core   = 249.70 x 177.12 um            = 44,226 um2
+   start  = (7,166 + 13,011) / 44,226     = 45.6%
+
+The outline is frozen at RTL freeze.
 
 The placement follows the data flow, as sketched below (north at the top).
 
