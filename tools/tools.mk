@@ -18,6 +18,9 @@ SIM_VERILATE = poppy verilate
 EQUIV_RUN    = eqcheck --config
 STA_RUN      = $(PNR_RUN) tools/timing.tcl
 
+# Global-route summary lines of the layout tool's log
+PNR_GRT_SUMMARY = grep -h 'GRT-9010\|GRT-9011\|^global route'
+
 # Slow corner libraries as synthesis reads them
 SS_LIBS      = $(foreach vt,LVT RVT SLVT, \
                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
