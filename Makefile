@@ -60,13 +60,14 @@ REPORTS   = $(LAYOUT_DIR)/reports
 LOGS      = $(LAYOUT_DIR)/logs
 FLOW_BASE = flow/common.tcl flow/settings.tcl
 
-.PHONY: floorplan place cts route final gds views signoff route-check ci ci-flow check-floorplan \
+.PHONY: floorplan place cts route eco final gds views signoff picture route-check ci ci-flow check-floorplan \
   check-floorplan-selftest layout-force
 
 floorplan: $(REPORTS)/ir_drop.rpt
 place: $(REPORTS)/place_summary.rpt $(LAYOUT_DIR)/place.png
 cts: $(REPORTS)/clock_4_cts.slow.rpt $(REPORTS)/clock_4_cts.fast.rpt
-route: $(LAYOUT_DIR)/5_2_route.odb
+route: $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/congestion.png
+eco: $(LAYOUT_DIR)/5_3_eco.odb
 final: $(REPORTS)/final_summary.slow.rpt $(REPORTS)/final_summary.fast.rpt \
   $(REPORTS)/clock_6_final.slow.rpt $(REPORTS)/clock_6_final.fast.rpt $(LAYOUT_DIR)/final.png
 gds: $(LAYOUT_DIR)/6_final.gds
@@ -101,7 +102,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call run_stage,floorplan)
 
 # Power grid
-$(STAMPS)/pdn.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/pdn.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_settings.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/2_pdn.odb: $(STAMPS)/pdn.sha256
@@ -195,7 +196,12 @@ $(STAMPS)/global_route.sha256: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(R
 
 $(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha256
 	$(call run_stage,global_route)
-	@grep -h 'GRT-9010\|GRT-9011\|^global route' $(LOGS)/global_route.log
+	@$(PNR_GRT_SUMMARY) $(LOGS)/global_route.log
+
+# Overflow picture
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb flow/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/congestion_image.tcl > $(LOGS)/congestion_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/congestion_image.log; exit 1; }
 
 # Detailed routes
 $(STAMPS)/detail_route.sha256: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(REPAIR_BASE) layout-force
@@ -204,8 +210,23 @@ $(STAMPS)/detail_route.sha256: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $
 $(LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/detail_route.sha256
 	$(call run_stage,detail_route)
 
+# Parasitics of the routed design
+$(STAMPS)/route_extract.sha256: $(LAYOUT_DIR)/5_2_route.odb flow/route_extract.tcl $(FLOW_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/5_2_route.spef: $(STAMPS)/route_extract.sha256
+	$(call run_stage,route_extract)
+
+# Timing repair on the extracted routes
+$(STAMPS)/eco.sha256: $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.spef flow/eco.tcl $(REPAIR_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha256
+	$(call run_stage,eco)
+	@grep -h '^eco:' $(LOGS)/eco.log
+
 # Antenna check, fill and the final netlist
-$(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_2_route.odb flow/finish.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/finish.sha256
@@ -269,8 +290,16 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 
 SIGNOFF_CONFIG = signoff/sgpm.toml
 
-signoff: gds final views
+# The project's own checks run on the final layout beside the command
+signoff: gds final views check-floorplan
+	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
+
+# README picture of the final layout
+picture: gds
+	PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/layout_picture.log; exit 1; }
 
 # Slack, limits and clocks of the routed layout
 route-check: gds

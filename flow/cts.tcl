@@ -154,7 +154,10 @@ dict for {key iterms} $macro_taps {
 # Timing repair on the built tree
 # ============================================================================
 
+# The SDC is read again once the wires are estimated, since its port budgets
+# take their reference register from the clock arrivals at that moment.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(REPAIR_SDC)
 estimate_parasitics -placement
 

@@ -7,12 +7,18 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(REPORT_CORNER)
 load_stage 6_final $corner
 set ::clock_tree_built 1
-load_timing
 set reports [file join $layout_dir reports]
 set block   [ord::get_db_block]
+set spef    [file join $layout_dir 6_final.$corner.spef]
 
+# The port budgets take the register nearest the mean clock arrival as their
+# reference when the SDC is read, so the SDC comes after the extraction. The
+# SPEF is read again after it, since loads set later are timed wrongly until
+# then.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $layout_dir 6_final.$corner.spef]
+write_spef $spef
+load_timing
+read_spef $spef
 
 # ============================================================================
 # Timing

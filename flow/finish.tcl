@@ -4,8 +4,20 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_2_route
+load_stage 5_3_eco
 set reports [file join $layout_dir reports]
+set block   [ord::get_db_block]
+
+# The pin access blockages on M4 only steer the router, and are taken out of
+# the final database
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq $pin_layer_h} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "finish: $removed pin access blockages removed"
 
 # The kit has no antenna rules, so the check has nothing to hold the nets to
 # and must report zero.

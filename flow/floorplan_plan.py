@@ -98,8 +98,10 @@ def macro_slots(sizes, settings, margin, core_width, core_height):
     x0, y0 = margin, margin
     x1, y1 = margin + core_width, margin + core_height
 
-    # Groups centred vertically, held below the regfiles by the row gap
-    group_height = 2 * ram_height
+    # Groups centred vertically, held below the regfiles by the row gap, with
+    # the two rows of a group split by the stack gap
+    stack_gap = float(settings["ram_stack_gap"])
+    group_height = 2 * ram_height + stack_gap
     top = min(y0 + (core_height + group_height) / 2, y1 - rf_height - float(settings["rf_gap"]))
     bottom = snap(top - group_height, grid_y, "down")
     column_step = snap(ram_width + channel, site, "up")
@@ -111,7 +113,7 @@ def macro_slots(sizes, settings, margin, core_width, core_height):
             row = index // 2
             slots.append({
                 "x": round(group_left + column * column_step, 4),
-                "y": round(bottom + (1 - row) * ram_height, 4),
+                "y": round(bottom + (1 - row) * (ram_height + stack_gap), 4),
                 "orient": "MY" if column == 0 else "R0",
                 "width": ram_width,
                 "height": ram_height,

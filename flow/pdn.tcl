@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir pdn_settings.tcl]
 
 load_stage 1_floorplan
 set block [ord::get_db_block]
@@ -77,7 +78,9 @@ proc net_boxes {net layer} {
   return $boxes
 }
 
+set fill_width_dbu [dbu $band_m6_fill_width]
 set band_straps 0
+set fill_straps 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] ne $m7_layer} continue
@@ -85,9 +88,11 @@ foreach obstruction [$block getObstructions] {
   set band_x2 [$box xMax]
   set west [expr {$band_x1 <= [$core xMin]}]
 
-  # Outer macros under this band give the strap span in y
+  # Outer macros under this band give the strap span
   set span_y1 {}
   set span_y2 {}
+  set macro_x1 {}
+  set macro_x2 {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set ibox [$inst getBBox]
@@ -96,6 +101,8 @@ foreach obstruction [$block getObstructions] {
     set high [$ibox yMax]
     if {$span_y1 eq "" || $low < $span_y1} { set span_y1 $low }
     if {$span_y2 eq "" || $high > $span_y2} { set span_y2 $high }
+    if {$macro_x1 eq "" || [$ibox xMin] < $macro_x1} { set macro_x1 [$ibox xMin] }
+    if {$macro_x2 eq "" || [$ibox xMax] > $macro_x2} { set macro_x2 [$ibox xMax] }
   }
   if {$span_y1 eq ""} continue
 
@@ -132,6 +139,8 @@ foreach obstruction [$block getObstructions] {
     }
   }
   set taken [lsort -integer -index 0 $taken]
+  set fill_x1 [expr {max($strap_x1, $macro_x1)}]
+  set fill_x2 [expr {min($strap_x2, $macro_x2)}]
   set clearance [dbu 0.1]
   set track [dbu 0.064]
   set track_offset [dbu 0.016]
@@ -144,18 +153,34 @@ foreach obstruction [$block getObstructions] {
     }
     if {$count == 0} continue
     set step [expr {double($gap_y2 - $gap_y1) / $count}]
+    set centres {}
     for {set index 0} {$index < $count} {incr index} {
       set centre [expr {$gap_y1 + ($index + 0.5) * $step}]
       set centre [expr {$track_offset + round(($centre - $track_offset) / $track) * $track}]
+      lappend centres $centre
       set net [lindex $supply_nets [expr {$index % 2}]]
       set swire [odb::dbSWire_create $net ROUTED]
       odb::dbSBox_create $swire $m6_layer $strap_x1 [expr {$centre - $band_width_dbu / 2}] \
         $strap_x2 [expr {$centre + $band_width_dbu / 2}] STRIPE
       incr band_straps
     }
+
+    # Fill straps halfway between the wide ones, over the macros
+    foreach lower [lrange $centres 0 end-1] upper [lrange $centres 1 end] {
+      set centre [expr {($lower + $upper) / 2}]
+      set centre [expr {$track_offset + round(($centre - $track_offset) / $track) * $track}]
+      set fill_y1 [expr {$centre - $fill_width_dbu / 2}]
+      set fill_y2 [expr {$centre + $fill_width_dbu / 2}]
+      if {$fill_y1 - ($lower + $band_width_dbu / 2) < $clearance} continue
+      if {($upper - $band_width_dbu / 2) - $fill_y2 < $clearance} continue
+      set net [lindex $supply_nets [expr {$fill_straps % 2}]]
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire $m6_layer $fill_x1 $fill_y1 $fill_x2 $fill_y2 STRIPE
+      incr fill_straps
+    }
   }
 }
-puts "band feed straps: $band_straps"
+puts "band feed straps: $band_straps, fill straps: $fill_straps"
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -33,6 +33,10 @@ set group_channel     21.6
 set min_channel       20.0
 set min_row_gap       14.0
 set rf_gap            15.12
+# The lowest pin of a RAM (rd_out[0]) lies 48 nm above its edge, and any wire
+# on it breaks the 72 nm wide-metal spacing to a RAM abutted below. The rows
+# of a group are therefore split, by a gap that holds tapped rows.
+set ram_stack_gap     15.12
 set rf_orient         MY
 
 # M7 bands reserved for the core's buses, as a fraction of the die width
@@ -131,6 +135,7 @@ set scan_chains       16
 set scan_chain_clocks {clk 15 hclk 1}
 set scan_buffer       BUFx4_ASAP7_75t_L
 set scan_out_buffer   BUFx2_ASAP7_75t_L
+set port_buffer       BUFx2_ASAP7_75t_R
 set scan_fanout       24
 set flop_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
@@ -143,7 +148,7 @@ set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_buffers         BUFx12f_ASAP7_75t_L
 set clock_max_skew        30
 set macro_clock_names     {clk rclk wclk}
-set macro_clock_levels_up 5
+set macro_clock_levels_up 3
 set macro_clock_buffer    BUFx12f_ASAP7_75t_L
 set setup_margin          0
 set hold_margin           5
@@ -153,5 +158,22 @@ set hold_margin           5
 # ============================================================================
 
 set route_adjustment      0.25
+# Wires from the RAM pins in the channels cross the inner RAMs to the core,
+# where M6 is the only horizontal layer. It carries no pin access there and
+# its straps are blockages already, so it keeps its full capacity.
+set macro_cross_layer     M6
+
+# Regfile pins start 48 nm from the regfile's own VDD and VSS straps on M4.
+# An M4 blockage from 8 nm into the pins up to the macro's obstruction keeps
+# every access via out and lets the wires enter from outside on M4 alone.
+set rf_pin_strip          {0.008 0.100}
+
 set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ============================================================================
+# ECO on the routed design
+# ============================================================================
+
+set eco_setup_margin      0
+set eco_hold_margin       5

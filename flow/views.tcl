@@ -29,8 +29,11 @@ if {$corner eq "abstract"} {
 # of the model, so the views are written without them.
 set ::sgpm_port_drivers 0
 load_stage 6_final $corner
-load_timing
+set spef [file join $views $top_module.$corner.spef]
 
+# SDC after the extraction, as in the final report
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file join $views $top_module.$corner.spef]
+write_spef $spef
+load_timing
+read_spef $spef
 write_timing_model -library_name ${top_module}_$corner [file join $views $top_module.$corner.lib]

@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# pdn_settings.tcl : power grid settings that override settings.tcl
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# M8 mesh
+# ============================================================================
+
+# Twice as many M8 pairs as before, so that no M7 strap runs more than about
+# 5 um to an M8 strap of its net. With the offset each edge of the core gets
+# a pair within 1 um (VSS at the south, VDD at the north), where the wider
+# straps left VDD 20 um short of the north edge.
+set m8_width          1.2
+set m8_spacing        1.2
+set m8_pitch          10.8
+set m8_offset         1.0
+
+# ============================================================================
+# Band feed straps
+# ============================================================================
+
+# Narrow M6 straps between the wide ones, over the outer macros alone. The
+# channels beside them keep their M6 for the RAM pin wires.
+set band_m6_fill_width 0.288
