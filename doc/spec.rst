@@ -481,9 +481,12 @@ so the west column of a group is mirrored (MY) and both columns face a vertical
 channel of at least 20 um inside the group, because rows narrower than 14 um
 beside a macro get no taps. The channel holds the read registers, the first
 4:1 stage of the bank multiplexer, the write data registers and the hold
-buffers of the macros. A group is therefore at least 2 x 33.25 + 20 = 86.5 um
-wide and 2 x 46.8 = 93.6 um high, and the two groups leave a central column of
-at most 247 - 173 = 74 um for the group select, blend and SATD engine. The
+buffers of the macros. The two rows of a group stand 15.12 um apart. Abutted,
+the lowest pin of an upper macro would face the obstruction of the macro below
+closer than the M4 spacing rule allows, and a gap under 14 um would get no
+taps. In the layout a group is 2 x 33.25 + 21.6 = 88.1 um wide and
+2 x 46.8 + 15.12 = 108.72 um high, and the two groups leave a central column of
+73.5 um for the group select, blend and SATD engine. The
 neighbour store regfiles stand at the north edge under the ``nbr_*`` pins, with
 their pins facing the reference unit.
 
