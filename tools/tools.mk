@@ -13,6 +13,8 @@ SYNTH_RUN    = gatesyn tools/synth.tcl
 SYNTH_REF    = gatesyn ref --threads $(THREADS)
 PNR_RUN      = laypnr -threads $(THREADS) -no_init -exit
 PNR_EXE      = $(shell command -v laypnr)
+PNR_OPTIONS  = tools/pnr_options.tcl
+export PNR_OPTIONS
 SIM_RUN      = poppy sim
 SIM_VERILATE = poppy verilate
 EQUIV_RUN    = eqcheck --config
