@@ -58,7 +58,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LAYOUT_LIBS LAYOUT_LIBS_FAST LAY
 STAMPS    = $(LAYOUT_DIR)/stamps
 REPORTS   = $(LAYOUT_DIR)/reports
 LOGS      = $(LAYOUT_DIR)/logs
-FLOW_BASE = flow/common.tcl flow/settings.tcl
+FLOW_BASE = flow/common.tcl flow/settings.tcl $(PNR_OPTIONS)
 
 .PHONY: floorplan place cts route eco final gds views signoff picture route-check ci ci-flow check-floorplan \
   check-floorplan-selftest layout-force

@@ -8,6 +8,13 @@ set flow_dir   [file dirname [file normalize [info script]]]
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $thread_count
 
+# Options that only the layout tool takes come from its own file, if any
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+  source $::env(PNR_OPTIONS)
+} else {
+  proc tool_options {step} { return {} }
+}
+
 proc fail {message} {
   puts "FAIL: $message"
   exit 1

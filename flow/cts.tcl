@@ -36,7 +36,7 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 # ============================================================================
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew
+  {*}[tool_options clock_tree]
 report_cts -out_file [file join $reports cts.rpt]
 
 # ============================================================================

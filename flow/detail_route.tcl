@@ -13,6 +13,6 @@ set reports [file join $layout_dir reports]
 
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc [file join $reports route_drc.rpt] -verbose 1 -spread_off_track
+  -output_drc [file join $reports route_drc.rpt] -verbose 1 {*}[tool_options detailed_route]
 
 save_stage 5_2_route

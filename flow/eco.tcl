@@ -67,8 +67,9 @@ foreach net [$block getNets] {
 # since by default it also pads ends that meet it narrowly, which took some
 # 1,600 buffers for 29 ends.
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $eco_setup_margin {*}[tool_options eco_repair]
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options hold_repair] \
+  {*}[tool_options eco_repair]
 report_corners after
 
 # Only new and resized cells move: the others are locked around the
@@ -131,6 +132,6 @@ global_route -end_incremental -congestion_report_file [file join $reports conges
 
 lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-  -output_drc [file join $reports eco_drc.rpt] -verbose 1 -spread_off_track
+  -output_drc [file join $reports eco_drc.rpt] -verbose 1 {*}[tool_options detailed_route]
 
 save_stage 5_3_eco

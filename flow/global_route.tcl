@@ -61,7 +61,7 @@ puts [format "global route: before repair setup WNS %.1f ps, hold WNS %.1f ps" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_repair]
 detailed_placement
 check_placement -verbose
 global_connect

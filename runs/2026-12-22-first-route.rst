@@ -48,14 +48,14 @@ Global routing
 At a layer adjustment of 0.25, 44 to 47 gcell edges still exceed the adjusted
 capacity, each by one track, and every one of them has free tracks left. They
 lie in the gcell column along the pin edge of the inner macros of both sets
-(x = 57.0 and 195.5 um) and at the mouth of the set A channel::
-
-    [INFO GRT-9010] 44 gcell edges exceed the adjusted capacity by 44 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (198.4, 75.2) (200.6, 77.5) um: 107% of what detailed routing can fill
+(x = 57.0 and 195.5 um) and at the mouth of the set A channel. The global
+router's own summary lines are kept in ``tools/log/global-route-first.log``:
+44 edges over the adjusted capacity by 44 tracks in all, all with free tracks,
+and the tightest area at (198.4, 75.2) to (200.6, 77.5) um filled to 107%.
 
 A region adjustment of 0 over the pin strips raised the count to 178 edges,
 and a full M4 capacity brought it to 27 to 32. Neither was kept beyond the
-M4 setting. Hold repair at the global routes with ``-hold_missed_only`` added
+M4 setting. Hold repair at the global routes, limited to the missed endpoints, added
 75 buffers where the default had added 1,633 for 65 endpoints.
 
 Detailed routing

@@ -120,7 +120,7 @@ The ECO reads the routed database and the SPEF for both corners, repairs setup
 and hold to a hold margin of 5 ps with cell moves off, locks every unchanged
 cell around the legalisation, removes the wires of the nets it touched and
 routes again. With the default hold padding it added 1,581 buffers for 29
-endpoints (``route-m6-eco-pad``). With ``-hold_missed_only`` it added 10 for
+endpoints (``route-m6-eco-pad``). With the padding limited to the missed endpoints it added 10 for
 the same endpoints, and 13 for 14 endpoints on the final floorplan, where 4
 nets were rerouted beside the new ones.
 
