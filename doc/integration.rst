@@ -57,7 +57,8 @@ The block routes its signals on M2 to M7, and M8 and M9 carry its power only.
 Two bands running north to south at the west and east edges, each one sixth of
 the die width (about 41 um), hold no shape of the block on M7. They leave one
 third of the M7 tracks over the block to the encoder core's CTU buses. The
-abstract view marks M7 as blocked outside the two bands (planned).
+abstract view blocks M7 only between the two bands (42.34 um to 211.68 um of
+the 254.02 um die width), so the core's router sees the bands as free.
 
 Power
 =====
@@ -75,8 +76,9 @@ Scan
 ====
 
 The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``
-on the east edge. Fifteen chains are clocked by ``clk`` and one by ``hclk``,
-and the chain on ``hclk`` is chosen at scan insertion (planned). In shift mode
+on the east edge. Chains 0 to 14 are clocked by ``clk`` (812 or 813 flops
+each) and chain 15 by ``hclk`` (73 flops). Every scan flop has only an inverted
+output, so a chain of odd length inverts the shifted data. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
 ``scan_en`` also drives the test enable of all clock gates, and ``test_mode``
 takes the core reset straight from ``rst_n`` so that the tester controls it in
@@ -85,7 +87,8 @@ capture. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
 Hand-off views
 ==============
 
-The views handed to the chip team are given in the following table.
+``make views`` writes the views handed to the chip team into ``build/views``
+from the final layout. They are given in the following table.
 
 =======  ================================================================
 View     Contents

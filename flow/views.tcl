@@ -13,11 +13,44 @@ set ::clock_tree_built 1
 # Abstract and constraints
 # ============================================================================
 
+# The abstract blocks every occupied layer over the whole die, M7 included.
+# The M7 bands belong to the core's CTU buses, so the M7 obstruction is cut
+# back to the span between them.
+proc open_m7_bands {lef_file} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x1    [$die xMin]
+  set x2    [$die xMax]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M7"} continue
+    if {[$box xMin] <= [$die xMin]} { set x1 [expr {max($x1, [$box xMax])}] }
+    if {[$box xMax] >= [$die xMax]} { set x2 [expr {min($x2, [$box xMin])}] }
+  }
+  if {$x1 == [$die xMin] || $x2 == [$die xMax]} {
+    fail "M7 bands not found among the obstructions"
+  }
+  set channel [open $lef_file r]
+  set text [read $channel]
+  close $channel
+  set pattern {(LAYER M7 ;\s*RECT\s+)[-0-9.]+ ([-0-9.]+) [-0-9.]+ ([-0-9.]+) ;}
+  set span [format "%.3f \\2 %.3f \\3 ;" [expr {double($x1) / $dbu}] [expr {double($x2) / $dbu}]]
+  if {[regsub $pattern $text "\\1$span" text] != 1} {
+    fail "no single M7 obstruction in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 if {$corner eq "abstract"} {
   load_stage 6_final
   load_timing
-  write_abstract_lef -bloat_occupied_layers [file join $views $top_module.lef]
+  set lef_file [file join $views $top_module.lef]
+  write_abstract_lef -bloat_occupied_layers $lef_file
   write_sdc [file join $views $top_module.sdc]
+  open_m7_bands $lef_file
   exit
 }
 
