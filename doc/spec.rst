@@ -27,22 +27,22 @@ blend and the Hadamard transform. It is 16 by default and 8 is accepted, because
 the transform works on groups of eight samples.
 
 The main figures are given in the following table. Measured values come
-from the first routed layout and its whole sign-off run, or from the bench,
-as the run records say.
+from the signed-off layout and its whole sign-off run, or from the bench, as
+the run records say.
 
 ===================================  ==================  =========  =======================
 Figure                               Value               Limit      Status
 ===================================  ==================  =========  =======================
-Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+28.6 ps)
+Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+31.6 ps)
 Fabric clock ``hclk``                500 MHz             500 MHz    met
-Placed standard cells                47,959                         measured
+Placed standard cells                48,143                         measured
 SRAM macros                          10                             fixed
 Die outline                          254.02 x 181.44 um             measured
 Starting utilisation                 45.6%               46%        measured
 Cycles per CTU, sustained, 16 lanes  8,642               16,000     measured
 Last read to selector, 16 / 8 lanes  17 / 18 cycles      22 cycles  16 + 1 measured at 16
-SLVT share of cells                  4.0%                25%        measured (placed)
-Static drop per rail                 2.68% (VDD)         2%         open
+SLVT share of cells                  3.0%                25%        measured
+Static drop per rail                 1.50% (VDD)         2%         measured
 ===================================  ==================  =========  =======================
 
 Algorithm

@@ -13,3 +13,4 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2
 2026-12-22,route-split-stack,finish,17.3,0.0,14.0,0,0,8046.0
 2026-12-22,route-closure,finish,17.4,0.0,19.0,0,0,8011.9
 2026-12-22,grid-drop,finish,17.4,0.0,19.0,0,0,8011.9
+2026-12-22,signoff-pass,finish,31.6,0.0,3.5,0,0,8053.4

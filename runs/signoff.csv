@@ -1,0 +1,16 @@
+name,figure,value
+sgpm,bench_ctu_cycles,8642
+sgpm,bench_latency_max,16
+sgpm,cell_area_um2,8053.39
+sgpm,core_area_um2,44226.2
+sgpm,die_area_um2,46088.7
+sgpm,excepted_endpoints,744
+sgpm,exceptions,10
+sgpm,hold_slack_ns,0.003516
+sgpm,max_delays_ns,1
+sgpm,period_ns,1
+sgpm,power_mw,77.359
+sgpm,setup_slack_ns,0.031595
+sgpm,synth_cells,37818
+sgpm,timed_endpoints,52339
+sgpm,wire_length_um,425500
