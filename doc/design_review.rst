@@ -64,8 +64,9 @@ named in the last column.
      - serious
      - Read data driven in the data phase from the read multiplexer. The
        outcome of a read after a write to the same register is specified.
-     - ``+test=registers``, with a write followed by a read of the same
-       register, for each register and access size.
+     - ``+test=registers``, with a write followed at once by a read of the
+       same register for CTRL and ERROR at each access size and for unused
+       offsets, and with writes to every read-only register.
    * - R5
      - Neighbour and original beats carry no framing. A core reset after
        original beat 37 of a 16x16 CU lets the source, which is outside the

@@ -40,8 +40,8 @@ A fabric reset clears ENABLE, and the engine takes no new CU until software
 sets ENABLE again. A reset of one domain alone leaves the other domain running.
 
 For full throughput at 16 lanes the original source must supply one beat per
-cycle while a CU is being blended. Neighbour beats may be sent up to 128 beats
-ahead of their commands.
+cycle while a CU is being blended. Neighbour beats may be sent up to 131 beats
+ahead of their commands (SGPM Search Engine Interface, section 9).
 
 Pins and routing
 ================

@@ -51,10 +51,11 @@ Streams
 =======
 
 A beat is transferred at a rising edge of ``clk`` at which both valid and ready
-are 1. Each stream is registered at the block edge. Input data and valid land
-in a register before any logic. ``cmd_ready``, ``nbr_ready``, ``org_ready`` and
-``res_valid`` come from a flop through one gate with the internal reset, and
-``res_data`` comes straight from a flop.
+are 1. Each stream is registered at the block edge. Input data go straight
+into a register, and each input valid, like ``res_ready``, passes through a
+few gates of the occupancy logic before its flops. ``cmd_ready``,
+``nbr_ready``, ``org_ready`` and ``res_valid`` come from a flop through one
+gate with the internal reset, and ``res_data`` comes straight from a flop.
 
 The three input streams are independent of each other. Each of them carries
 its beats in CU order, and the engine takes the beats of a CU from each stream
@@ -142,7 +143,10 @@ Bits  Field   Meaning
 
 While the synchronised ENABLE is 0, ``cmd_ready`` stays low whenever the next
 beat expected is a header, so no new CU is started. The candidate beats of a
-header already accepted are taken regardless of ENABLE.
+header already accepted are taken regardless of ENABLE. ``cmd_ready`` is
+registered, so a header can be accepted in cycle k+1 only if the synchronised
+ENABLE was 1 in cycle k. The delay from a CTRL write to the synchronised
+ENABLE is given in section 7.
 
 Neighbour stream
 ================
@@ -192,7 +196,11 @@ Result stream
 
 One result is returned, in CU order, for every CU whose command was complete,
 including a CU whose fields were clamped. Only a core reset or a sequence error
-drops a CU without a result. The result beat is given in the following table.
+drops a CU without a result. The result is presented three cycles after the
+last cost of its CU reaches the selector. When no earlier result is waiting,
+``res_valid`` therefore rises 19 cycles after the cycle in which the CU's last
+prediction read is issued at 16 lanes, and 20 cycles after it at 8 lanes. The
+result beat is given in the following table.
 
 =====  ============================================================
 Bits   Field
@@ -218,30 +226,35 @@ Registers
 The registers are 32 bits wide, on ``hclk``, at byte address ``ahb_haddr``.
 The register map is given in the following table.
 
-======  ========  ======  ==========  =======================================================================
+======  ========  ======  ==========  ===============================================================
 Offset  Name      Access  Reset       Contents
-======  ========  ======  ==========  =======================================================================
+======  ========  ======  ==========  ===============================================================
 0x000   ID        RO      0x5347504D  block identifier
 0x004   CTRL      RW      0           [0] ENABLE
 0x008   STATUS    RO                  [0] ENABLED, [1] BUSY, [2] CORE_RESET, [3] HALTED
 0x00C   ERROR     RW1C    0           [0] SEQUENCE, [1] MODE, [2] SLOT, [3] POSITION, [4] SIZE
 0x010   CU_COUNT  RO      0           results delivered since the last core reset, 32 bits, wraps
-0x014   LATENCY   RO      0           [7:0] largest count of cycles from a last read to the cost at the selector
+0x014   LATENCY   RO      0           [7:0] largest read-to-selector count since the last core reset
 0x018   CONFIG    RO      LANES       [4:0] LANES (16 or 8)
 other             RAZ/WI
-======  ========  ======  ==========  =======================================================================
+======  ========  ======  ==========  ===============================================================
 
 Bits not listed read as 0 and ignore writes. The STATUS bits are given in the
 following table.
 
-===  ==========  =========================================================
+===  ==========  ====================================================================
 Bit  Name        Meaning
-===  ==========  =========================================================
+===  ==========  ====================================================================
   0  ENABLED     ENABLE as seen by the core, synchronised back to ``hclk``
-  1  BUSY        the core holds some CU or some beat of one
+  1  BUSY        the command unit holds a command beat or a CU, or the reference
+                 unit, the predictor, the read issue or the result queue holds a CU
   2  CORE_RESET  the core is in reset
   3  HALTED      the command port is halted after a sequence error
-===  ==========  =========================================================
+===  ==========  ====================================================================
+
+A CU keeps BUSY at 1 from its first command beat until its result has been
+taken. Neighbour and original beats that wait in the neighbour store or the
+original queue do not set BUSY.
 
 The ERROR bits are sticky and are set by the events given in the following
 table.
@@ -252,22 +265,44 @@ Bit  Name      Set by
   0  SEQUENCE  a command beat of the wrong type (section 10)
   1  MODE      an angle mode outside 2 to 66 in a slot below ``nang``
   2  SLOT      an angle slot at or above ``nang`` in a candidate below ``ncand``
-  3  POSITION  a position off the grid of its size
+  3  POSITION  a position off the grid of its size, after clamping the size
   4  SIZE      the reserved size code 3
 ===  ========  =================================================================
 
+LATENCY holds the largest number of cycles from the cycle in which a
+candidate's last prediction read is issued to the cycle in which its cost is
+presented to the selector. The pipeline after the issue point never stalls, so
+every candidate gives the same count, 16 at 16 lanes and 17 at 8 lanes. The
+selector update takes one cycle more (SGPM Search Engine Specification,
+section 3.2).
+
 A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans``
 is NONSEQ or SEQ. Each transfer completes in its data phase with
-``ahb_hreadyout`` = 1 and OKAY. A write updates the byte lanes named by
-``ahb_hsize`` (byte, halfword or word) from lane ``ahb_haddr[1:0]`` upwards,
-little endian, and unaligned accesses are taken with the lanes they name. Read
-data is driven in the data phase from the read multiplexer and holds the whole
-register on all four lanes.
+``ahb_hreadyout`` = 1 and OKAY. Every writable bit lies in byte lane 0. A write
+therefore changes CTRL or ERROR only when ``ahb_haddr`` is the register's own
+offset (``ahb_haddr[1:0]`` = 0), and then at any size, with the new bits taken
+from ``ahb_hwdata[7:0]``. A write to any other byte address of the register
+changes nothing, whatever its size, and ``ahb_hsize`` is not decoded. Read data
+is driven in the data phase from the read multiplexer and holds the whole
+register in bits 31:0, at any size and byte address.
 
-CU_COUNT, LATENCY and the error events reach ``hclk`` by a request and
-acknowledge snapshot, and the STATUS bits by 2-flop synchronisers. A read
-therefore shows the core's state of a few cycles earlier. ENABLE reaches the
-core through a 2-flop synchroniser.
+The crossings between the two clocks are given in the following table. D is
+the ``hclk`` edge that ends the data phase of a write.
+
+==================  ====================================  ===============================================
+Signal              Crossing                              Delay
+==================  ====================================  ===============================================
+ENABLE to the core  2-flop synchroniser in ``clk``        changes after the second ``clk`` edge after D,
+                                                          or the third when the first falls too close
+                                                          to D, so a header is accepted at the fourth or
+                                                          fifth ``clk`` edge after D at the earliest
+STATUS bits         ``clk`` flop, then 2-flop             about three ``hclk`` cycles
+                    synchroniser in ``hclk``
+CU_COUNT, LATENCY,  request and acknowledge snapshot      one snapshot every eight ``hclk`` cycles
+error events                                              (16 ns), taken about 6 ns after it is loaded
+==================  ====================================  ===============================================
+
+A read therefore shows the core's state of up to about 25 ns earlier.
 
 Resets
 ======
@@ -286,22 +321,35 @@ Edge  Event
 E+1   last edge at which a transfer can complete, and the internal reset rises after it
 E+2   the core is held in reset at this edge and at each later edge up to R+1
 R+1   last edge in reset, and the internal reset falls after it
-R+2   the readies and ``res_valid`` may rise after this edge
+R+2   the readies may rise after this edge
 R+3   earliest edge at which a transfer can complete
 ====  =================================================================================
 
 ``cmd_ready``, ``nbr_ready``, ``org_ready`` and ``res_valid`` are low in every
-cycle from edge E+1 to edge R+2. An input beat taken at edge E+1 is dropped
-with the rest of the core state, and a result taken at that edge counts as
-delivered. A core reset drops all CUs in flight and all beats
-already accepted, empties the neighbour store and the original queue, clears
-HALTED and restarts CU_COUNT and LATENCY from 0. The register block keeps CTRL
-and ERROR, and STATUS.CORE_RESET shows the reset once it has been synchronised.
+cycle from the one after edge E+1 to the one after edge R+1, which is the
+cycle after the internal reset falls. ENABLE is not reset by a core reset, so
+with ENABLE at 1 and beats offered from the start the first command, neighbour
+and original beats are all taken at edge R+3. An input beat taken at edge E+1
+is dropped with the rest of the core state, and a result taken at that edge
+counts as delivered.
+
+A core reset drops all CUs in flight and all beats already accepted, empties
+the command buffer, the neighbour store and the original queue, clears HALTED
+and restarts CU_COUNT and LATENCY from 0. It also drops the error events that
+have not yet been passed over in a snapshot, which are those raised since the
+last snapshot was loaded, at most about 20 ns before the internal reset rises.
+The register block keeps CTRL and ERROR, and CU_COUNT and LATENCY keep their
+last values until the next snapshot. STATUS.CORE_RESET shows the reset once it
+has been synchronised.
 
 The streams carry no CU framing apart from the command beat types, so after a
-core reset each source must start again at the first beat of a CU. With
-``test_mode`` = 1 the internal reset follows ``rst_n`` directly, without the
-synchroniser.
+core reset each source must start again at the first beat of a CU.
+
+With ``test_mode`` = 1 the internal reset follows ``rst_n`` directly, without
+the synchroniser. The readies and ``res_valid`` then fall as soon as ``rst_n``
+falls and are low in every cycle from the one after edge E to the one after
+edge R-1. The first transfer of each input port that offers a beat, commands
+included, completes at edge R+1.
 
 Fabric reset
 ------------
@@ -311,11 +359,17 @@ The register block is reset at every rising edge of ``hclk`` that samples
 are ignored. A transfer whose address phase is sampled at the first edge that
 samples ``hresetn`` high is taken.
 
-The core sees ENABLE fall after its synchroniser, two or three ``clk`` edges
-later. From then on it accepts no new header, and the CUs already accepted are
-completed and their results delivered. CU_COUNT and LATENCY read 0 until the
-next snapshot arrives, which then gives the core's values since the last core
-reset. Each crossing recovers from a reset of either side alone.
+The snapshot request stays low for eight ``hclk`` cycles after that edge, and
+the first snapshot is taken about eleven ``hclk`` cycles (22 ns) after it.
+CU_COUNT and LATENCY read 0 until then, and from then on give the core's values
+since the last core reset. Error events that the core raised during the fabric
+reset, and some raised shortly before it, set their ERROR bits with the first
+snapshot.
+
+The core sees ENABLE fall two or three ``clk`` edges after the first ``hclk``
+edge that samples ``hresetn`` low. From then on it accepts no new header, and
+the CUs already accepted are completed and their results delivered. Each
+crossing recovers from a reset of either side alone.
 
 Requests that meet
 ==================
@@ -336,9 +390,9 @@ the following table.
    * - ERROR write-1-clear in the same cycle as an error event on that bit
      - The event wins and the bit stays 1. Other bits written with 1 are cleared.
    * - Header offered while ENABLE is being written
-     - The synchronised ENABLE at the clock edge decides. A header offered
-       within the synchroniser delay of the write may or may not be taken, so
-       the order is free.
+     - The synchronised ENABLE decides, one cycle ahead (section 3). A header
+       offered within the synchroniser delay of the write may or may not be
+       taken, so the order is free.
    * - ENABLE cleared in the middle of a CU
      - The candidate beats of the header already taken are accepted. That CU and
        every earlier one complete and return results. No further header is taken
@@ -348,19 +402,22 @@ the following table.
    * - Equal costs within a CU
      - The lower candidate index ranks first.
    * - Command while both prediction sets are busy
-     - The command is taken into the descriptor queue, which holds at least two
-       CUs, and waits for a free set. ``cmd_ready`` falls when the queue is full.
-       No command is lost.
+     - The command is taken into the descriptor queue, which holds two complete
+       CUs, behind an input buffer of two beats, and waits for a free set.
+       ``cmd_ready`` falls when both are full. No command is lost.
    * - Neighbour beats sent ahead of their command
-     - They are buffered, up to 128 beats (seven 32x32 CUs). ``nbr_ready`` falls
-       while the buffer is full.
+     - The neighbour store takes up to 131 beats, 128 in its regfiles and 3 in
+       its prefetch queue, which is more than seven 32x32 CUs. ``nbr_ready``
+       falls while it is full.
    * - Original beats sent ahead of their CU
-     - They wait in the original queue. ``org_ready`` falls while it is full.
+     - The original queue takes up to four beats, the one in its edge register
+       included. ``org_ready`` falls while it is full.
    * - ``res_ready`` held low
-     - Results wait in the result queue. When no result credit is left, issue
-       stops before the first word of the next CU, the pipeline after the issue
-       point drains, and the input streams fill and stall in turn. Nothing is
-       lost, and issue resumes when a result leaves.
+     - Results wait in the result queue, which holds eight CUs. A CU takes its
+       place at its first prediction read. When no place is left, issue stops
+       before the first word of the next CU, the pipeline after the issue point
+       drains, and the input streams fill and stall in turn. Nothing is lost,
+       and issue resumes when a result leaves.
    * - Core reset and fabric reset together
      - Each reset acts on its own domain and the order is free.
 
@@ -380,9 +437,14 @@ Field     Checked when                                          Executed as     
 mode      slot below ``nang``, mode below 2 or above 66         2 when below, 66 when above  MODE
 slot      candidate below ``ncand``, slot at or above ``nang``  ``nang`` - 1                 SLOT
 position  16x16 with odd x8 or y8                               low bit cleared              POSITION
-position  32x32 with x8 or y8 not a multiple of 4               two low bits cleared         POSITION
+position  32x32 or size code 3, x8 or y8 not a multiple of 4    two low bits cleared         POSITION
 size      size code 3                                           32x32 (reported as 2)        SIZE
 ========  ====================================================  ===========================  ========
+
+A size code of 3 with a position off the 32x32 grid therefore sets both SIZE
+and POSITION. The MODE, POSITION and SIZE events are raised when the header is
+decoded and the SLOT event when its candidate beat is decoded, so a CU that a
+sequence error drops later may already have set them.
 
 Sequence errors
 ---------------
@@ -391,9 +453,11 @@ A sequence error is a candidate beat or an illegal beat where a header is
 expected, a header or an illegal beat where a candidate beat is expected, or
 candidate beat 1 where beat 0 is expected and the reverse. At the first
 sequence error the SEQUENCE bit is set, the incomplete CU is dropped without a
-result and the command port halts. ``cmd_ready`` then stays low and
-STATUS.HALTED is 1 until a core reset. CUs whose commands were complete before
-the error run to completion and return their results.
+result and the command port halts. ``cmd_ready`` is registered, so at most one
+further beat is accepted after the beat that causes the error, and it is
+discarded. ``cmd_ready`` then stays low and STATUS.HALTED is 1 until a core
+reset. CUs whose commands were complete before the error run to completion and
+return their results.
 
 The port does not resume at the next header, because neighbour and original
 beats carry no framing and later CUs would be paired with the wrong samples.

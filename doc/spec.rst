@@ -229,7 +229,7 @@ their planned sizes at 16 lanes are given in the following table.
 Unit               Modules             Function                                                            Rate             Planned cells
 =================  ==================  ==================================================================  ===============  =============
 Command unit       ``sgpm_cmd``        command decode, field checks, descriptor queue                      1 beat/cycle             1,500
-Neighbour store    ``sgpm_nbr_store``  two regfiles as one circular buffer of 128 reference beats          1 beat/cycle               500
+Neighbour store    ``sgpm_nbr_store``  two regfiles as one circular buffer of 128 beats, 3-beat prefetch    1 beat/cycle               500
 Reference unit     ``sgpm_ref``        substitution, [1 2 1] smoothing, double-buffered window             8 samples/cycle          5,000
 Angular predictor  ``sgpm_pred``       side projection, 2-tap interpolation, tile transpose, write gather  8 samples/cycle          6,500
 Prediction buffer  ``sgpm_pbuf``       eight 64x256 macros, read registers and bank multiplexer            2 words/cycle            4,000
@@ -288,7 +288,9 @@ the selector, so it counts every stage of the table but the selector update.
 It fails a testbench run when that count exceeds 22, and the LATENCY register
 shows the largest count since the last core reset. The RTL gives 16 at 16 lanes
 and 17 at 8 lanes, that is 17 and 18 with the selector update, as the table
-plans (``+test=workload`` and the LATENCY checks of every bench run).
+plans. Every testbench run checks the count of 16 at 16 lanes, while the count
+at 8 lanes was seen only outside the sign-off (SGPM Search Engine
+Verification, section 7).
 
 Schedule and throughput
 -----------------------
@@ -343,7 +345,9 @@ wrapper (``sgpm_rf_128x64``, ``sgpm_ram_64x256``).
 The neighbour store keeps samples 0 to 3 of each 80-bit beat in bits 39:0 of
 regfile 0 and samples 4 to 7 in bits 39:0 of regfile 1, at the same address.
 The two regfiles form one buffer of 128 beats, which holds the references of
-seven 32x32 CUs (7 x 17 = 119 beats).
+seven 32x32 CUs (7 x 17 = 119 beats). A prefetch queue of three beats after
+the regfiles gives the reference unit one beat per cycle despite the
+regfiles' read latency, so the store holds 131 beats in all.
 
 In the prediction buffer a word holds 16 ten-bit samples in bits 159:0, in the
 sample order of the original stream, and bits 255:160 are unused. The word

@@ -82,17 +82,17 @@ placement and routing, the old M8 mesh was put back on the trial's routed
 database and the fill straps were removed, and the check's solver was run on
 that database with the same power.
 
-=======================================  ==========  ==========  ==========
-Figure                                   First run   Trial, old  Trial, new
-                                                     grid        grid
-=======================================  ==========  ==========  ==========
-Sign-off drop, VDD (mV / %)              18.8 / 2.68 18.7 / 2.67 10.5 / 1.50
-Sign-off drop, VSS (mV / %)              11.7 / 1.67 10.6 / 1.52 8.8 / 1.26
-Flow drop stage, VDD / VSS (mV)          n/a         6.11 / 6.28 4.82 / 5.09
-Router markers                           370         n/a         0
-Final setup / hold WNS, slow (ps)        n/a         n/a         17.4 / 19.0
-Final hold WNS, fast (ps)                n/a         n/a         2.1
-=======================================  ==========  ==========  ==========
+=================================  ============  ============  ============
+Figure                             First run     Trial, old    Trial, new
+                                                 grid          grid
+=================================  ============  ============  ============
+Sign-off drop, VDD (mV / %)        18.8 / 2.68   18.7 / 2.67   10.5 / 1.50
+Sign-off drop, VSS (mV / %)        11.7 / 1.67   10.6 / 1.52   8.8 / 1.26
+Flow drop stage, VDD / VSS (mV)    n/a           6.11 / 6.28   4.82 / 5.09
+Router markers                     370           n/a           0
+Final setup / hold WNS, slow (ps)  n/a           n/a           17.4 / 19.0
+Final hold WNS, fast (ps)          n/a           n/a           2.1
+=================================  ============  ============  ============
 
 The flow's drop stage counts the macros alone at 0.63 V, and its old-grid
 figure comes from the default layout on the same floorplan. The new grid

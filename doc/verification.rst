@@ -1,0 +1,242 @@
+================================
+SGPM Search Engine Verification
+================================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+The engine is verified against a bit-exact reference model in Python. A case
+generator runs the model on chosen and random CUs and writes the beats of each
+stream together with the expected result of every CU. A self-checking
+testbench drives these beats through the RTL, or through a gate-level netlist,
+and compares every result beat with the model's. The sign-off command runs the
+testbench, measures its line and branch coverage, counts the mutants it
+catches and repeats it on the synthesized and final netlists. The project's
+own checks cover scan, reset from an unknown state, the threshold voltage mix
+and the floorplan targets, and each of them is shown to fail on a broken
+input.
+
+Reference model
+===============
+
+The model (``model/sgpm_model.py``) follows the SGPM Search Engine
+Specification, section 2, rule for rule. It clamps the command fields and
+returns the ERROR bits they raise, substitutes and smooths the reference line,
+predicts each angle, forms the GPM weights and blends, computes the SATD of
+each candidate, ranks the two best and packs the result beat. A second module
+(``model/sgpm_beats.py``) packs and unpacks the command, neighbour and
+original beats in the formats of the SGPM Search Engine Interface, sections 3
+to 5.
+
+The model has 68 unit tests, which ``make ci`` runs. They are grouped in the
+following table.
+
+================================  =====  ===================================================================
+Group                             Tests  Checks
+================================  =====  ===================================================================
+Angle table                          11  intraPredAngle of ten modes, rounding of every inverse angle
+GPM weights and blend                23  weights at 20 points against hand values, range 0 to 8 over every
+                                         split and size, equal operands, blend rounding
+Substitution and smoothing            7  no segment, all segments and three partial patterns, [1 2 1] at
+                                         16x16, none at 8x8
+Angular prediction                    4  modes 50 and 18 copy a line, the diagonals, a fractional angle
+SATD and ranking                      6  single sample, single coefficient, matrix product, 19-bit block bound,
+                                         ties to the lower index, exact match ranks first
+Command fields                       12  clean command, mode clamps, slot clamps within ``ncand`` only,
+                                         position and size errors including size code 3 off the grid
+Result and beats                      5  result fields and flag, command beat round trip, neighbour
+                                         packing, block-major word order
+================================  =====  ===================================================================
+
+Case generator
+==============
+
+The case generator (``tests/gen_cases.py``) writes five files per case into
+``tests/cases``: the command, neighbour and original beats, a table with one
+row per CU and a header. A CU row holds the model's result beat, the position
+of the CU in each stream, its word and candidate counts, and whether a result
+is expected. The header holds the stream lengths, the expected ERROR value and
+the segments of the run, each with its first and last CU and the index of the
+command beat that halts the port, if any. Random CUs take their originals from
+one of their own blends with a little noise, so the ranking is close, and about
+three in ten CUs with three or more candidates repeat a candidate to force an
+exact tie. Every case has a
+fixed seed, so the files change only when the model or the generator does.
+
+The cases are given in the following table.
+
+================  ====  ===  ========  ==========================================================
+Case              Seed  CUs  ERROR     Contents
+================  ====  ===  ========  ==========================================================
+workload            11  168  0         two CTUs in coding order, 4 angles and 8 candidates each
+stalls_1           101   14  0         mixed sizes, 1 to 4 angles, 1 to 8 candidates
+stalls_2           102   14  0         as stalls_1
+core_reset          21   16  0         mixed CUs
+fabric_reset        31   16  0         mixed CUs
+registers           41    6  0x0E      clean CUs and one mode, one slot and one position error
+misaligned          51   11  0x01      three segments, a lost candidate beat, a stray candidate
+                                       beat, then a clean stream
+edge                61   39  0x1E      every split, all angle and candidate counts, extreme modes
+                                       and samples, availability patterns, malformed fields
+handover            71    2  0         two 8x8 CUs
+test_mode           81    9  0         three segments, one CU size each
+================  ====  ===  ========  ==========================================================
+
+Testbench
+=========
+
+Method
+------
+
+The testbench (``sgpm_tb``) drives and samples every port at the falling edge
+of its clock, so it never races the design at the rising edge in RTL or in a
+netlist. ``clk`` runs at 1.0 ns and ``hclk`` at 2.0 ns with a fixed offset of
+0.37 ns. Each source can hold its valid low at random with a set percentage,
+and ``res_ready`` likewise, from a generator seeded by ``+seed``. The
+originals of a CU are sent once per candidate.
+
+Every run checks the following:
+
+* every result beat, compared with the model's, and no result where none is
+  expected,
+* ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 in every ``hclk`` cycle,
+* CONFIG reads 16 or 8, which sets the expected LATENCY of 16 or 17,
+* the assertions in the RTL, which fail the run: the latency bound of 22
+  cycles, the original queue against popping when empty and overflow, the
+  result credits, headers, candidate count and order at the selector, and
+  the prediction buffer against a read and a write on one macro,
+* a watchdog of 600,000 ``clk`` cycles.
+
+Runs
+----
+
+The sign-off runs the testbench ten times, with the plusargs of the design
+description. The runs are given in the following table.
+
+==========================  ============================================================================
+Plusargs                    Checks
+==========================  ============================================================================
+``+test=workload``          Ports always ready. Cycles per CTU, from the first command transfer to the
+                            last result over two CTUs, at most 16,000 (printed as ``ctu_cycles``).
+                            LATENCY 16, CU_COUNT 168, STATUS only ENABLED, ERROR 0.
+``+test=stalls +seed=1``    Stalls drawn per run: 10 to 59% on commands and neighbours, 10 to 49% on
+``+test=stalls +seed=2``    originals, 10 to 69% on results. CU_COUNT, LATENCY and STATUS at the end.
+``+test=core_reset``        A first core reset with the header of CU 6 taken alone, the originals
+                            stopped halfway through CU 5 and the neighbours two CUs ahead, then a second
+                            at a random point with 10% stalls on every port. Readies and ``res_valid``
+                            low after edges E+1 to R+1, neighbour and original transfers at R+3, the
+                            first command transfer by R+6, STATUS.CORE_RESET seen, CTRL kept, CU_COUNT
+                            counted from the last reset.
+``+test=fabric_reset``      ``hresetn`` low for about ten ``hclk`` cycles after three results. A write
+                            and a read of CTRL in the first cycle after the release, ID and ERROR after
+                            it, no header taken while ENABLE is 0, the CUs already taken completed,
+                            ENABLED and BUSY falling, all CUs completed once ENABLE is set again, and
+                            CU_COUNT counting all 16 across the fabric reset.
+``+test=registers``         Reset values, seven unused offsets read as zero after a write, writes to
+                            read-only registers ignored, byte and halfword reads of ID, CTRL written at
+                            each size and at several byte lanes and read back at once, no transfer without
+                            ``ahb_hsel``, ``ahb_hready`` or an active ``ahb_htrans``. Then six CUs: the
+                            ERROR value, clears by byte, halfword and word writes, CU_COUNT and LATENCY.
+``+test=misaligned``        Per segment, the results of the complete CUs, at most two beats taken after
+                            the erroneous beat, ``cmd_ready`` low for 600 cycles, STATUS.HALTED,
+                            ERROR.SEQUENCE and LATENCY while halted, recovery by a core reset.
+``+test=edge``              All edge cases of the case with stalls on every port, then ERROR, CU_COUNT
+                            and LATENCY.
+``+test=test_mode``         ``test_mode`` = 1 with a direct core reset between the segments: readies
+                            and ``res_valid`` low after edges E to R-1, transfers at R+1, the first
+                            command by R+4. Then ``test_mode`` = 0 and a synchronised reset in the
+                            middle of the traffic. CU_COUNT after every segment.
+``+test=handover``          Two CUs from a core reset with the originals held back until edge R plus a
+                            delay. The delay at which CU 1 starts to wait for CU 0 is found, and the
+                            delays around it are swept. One cycle more of delay must delay each result
+                            by at most one cycle and never bring it earlier.
+==========================  ============================================================================
+
+Sign-off function checks
+========================
+
+The sign-off command checks the function of the design in four steps. Their
+figures, all from the whole sign-off of commit 4b3921b (run record "Whole
+sign-off on the closed layout"), are given in the following table.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Testbench, RTL                    every run       10 of 10 runs pass
+Cycles per CTU                    16,000          8,642 (``+test=workload``)
+LATENCY                           22              16 in every run
+Line coverage                     90%             99.3% (1,008 of 1,015 lines)
+Branch coverage                   90%             97.8% (446 of 456 branches)
+Mutants caught, all modules       26 of 30        93.3% (28 of 30)
+Mutants caught, control logic     14 of 20        100% (20 of 20)
+Gate-level simulation             every run       synthesized and final netlists, each of the ten
+                                                  runs from three random starting states and from
+                                                  all ones, 80 runs, all pass
+================================  ==============  =====================================================
+
+The lines and branches left uncovered lie mostly in case arms of the weight
+unit (``sgpm_gpm_weight``). A mutant is caught when a
+run fails or hangs, and a failed assertion or ``$error`` fails a run. One
+further mutant over all modules was proved equivalent and replaced. One control
+mutant was set aside without proof, under the command's rule for changes
+confined to a macro's idle pins, unused reads or scan mode, and replaced. The
+two surviving mutants are described in section 7.
+
+Project checks
+==============
+
+The project's own checks run on the final layout before the sign-off command,
+and each has a self-test, run by ``make ci``, that must fail on a broken input.
+They are given in the following table, with their results on the final layout
+of commit 4b3921b (run record "Whole sign-off on the closed layout").
+
+=====================  ===========================================  ==============================  ==============================================
+Check                  Method                                       Result                          Self-test
+=====================  ===========================================  ==============================  ==============================================
+Scan shift             simulates the shift of a pattern through     all 16 chains pass: nine of     a netlist copy with one flop skipped in chain
+                       every chain of the netlist and compares      813 flops and the ``hclk``      3, an inverting link in chain 7 and an open
+                       length and polarity with the traced chain    chain of 73 invert, six of      scan input in chain 11 must fail on exactly
+                                                                    812 do not                      those chains
+Reset from X           four-state simulation of the RTL and the     readies, ``res_valid``,         neither reset asserted, which must leave
+                       netlist from unknown state, both resets      ``ahb_hreadyout`` and           outputs and registers unknown
+                       applied, inputs left unknown where a         ``ahb_hresp`` known in every
+                       master may leave them                        sample, every register reads
+                                                                    its reset value
+SLVT share             counts cells by threshold flavour            3.0% against 25%                a netlist with 30% SLVT cells must fail
+Floorplan and scan     reads the placed design against the          utilisation 45.62%, both M7     a broken placement must fail on each of its
+targets                outline, utilisation, macros, M7 bands,      bands free, every pin on its    nine broken rules
+                       pin edges, layers, taps and scan chains      edge, macros as planned
+=====================  ===========================================  ==============================  ==============================================
+
+Known weaknesses
+================
+
+The points below are open after sign-off.
+
+* Two mutants survive. The first inverts bit 7 of the time-stamp counter at
+  the input of its increment in ``sgpm_latency_check``. Bit 7 then toggles every
+  cycle, so a latency of an even count of cycles is still measured correctly.
+  At 16 lanes every latency is 16, and the testbench cannot set ``LANES``, so
+  the odd count of 17 at 8 lanes, which would catch it, never runs. The second
+  holds a bit of the angle ordering value in ``sgpm_pred`` at 1, which changes
+  no output, ordering or timing for any mode.
+* ``LANES`` = 8 is not run by the sign-off testbench. The unit benches of the
+  blend lanes and the SATD engine and a copy of the testbench with
+  ``LANES`` = 8 passed, with LATENCY 17, outside the sign-off and without a
+  run record.
+* No metastability is injected in the crossings. Each synchroniser simulates
+  as two ideal flops, and ``hclk`` keeps one fixed offset against ``clk``, so
+  the extra cycle that a late sample can add is never exercised.
+* The handover run compares result edges between trials that each start from a
+  core reset, so it relies on identical result timing after every core reset.
+* Some testbench checks are looser than the RTL. The first command transfer
+  after a core reset is allowed up to R+6 (R+4 in test mode), where the RTL
+  gives R+3 (R+1), and two beats are allowed after a sequence error, where the
+  RTL takes at most one.
+* The hold slack of +3.5 ps at the FF corner and the static drop of 1.50% on
+  VDD against 2% leave little margin (whole sign-off of commit 4b3921b).
+* Timing through the SRAM macros rests on their typical-only views, derated by
+  10%, so those paths and the figures that rest on them are estimates.
