@@ -127,9 +127,9 @@ Plusargs                    Checks
 ``+test=core_reset``        A first core reset with the header of CU 6 taken alone, the originals
                             stopped halfway through CU 5 and the neighbours two CUs ahead, then a second
                             at a random point with 10% stalls on every port. Readies and ``res_valid``
-                            low after edges E+1 to R+1, neighbour and original transfers at R+3, the
-                            first command transfer by R+6, STATUS.CORE_RESET seen, CTRL kept, CU_COUNT
-                            counted from the last reset.
+                            low after edges E+1 to R+1, the first command, neighbour and original
+                            transfers at R+3, STATUS.CORE_RESET seen, CTRL kept, CU_COUNT counted from
+                            the last reset.
 ``+test=fabric_reset``      ``hresetn`` low for about ten ``hclk`` cycles after three results. A write
                             and a read of CTRL in the first cycle after the release, ID and ERROR after
                             it, no header taken while ENABLE is 0, the CUs already taken completed,
@@ -140,15 +140,16 @@ Plusargs                    Checks
                             each size and at several byte lanes and read back at once, no transfer without
                             ``ahb_hsel``, ``ahb_hready`` or an active ``ahb_htrans``. Then six CUs: the
                             ERROR value, clears by byte, halfword and word writes, CU_COUNT and LATENCY.
-``+test=misaligned``        Per segment, the results of the complete CUs, at most two beats taken after
-                            the erroneous beat, ``cmd_ready`` low for 600 cycles, STATUS.HALTED,
-                            ERROR.SEQUENCE and LATENCY while halted, recovery by a core reset.
+``+test=misaligned``        Per segment, the results of the complete CUs, at most one beat taken after
+                            the erroneous beat while at least two more are offered, ``cmd_ready`` low
+                            for 600 cycles, STATUS.HALTED, ERROR.SEQUENCE and LATENCY while halted,
+                            recovery by a core reset with the first transfers at R+3.
 ``+test=edge``              All edge cases of the case with stalls on every port, then ERROR, CU_COUNT
                             and LATENCY.
 ``+test=test_mode``         ``test_mode`` = 1 with a direct core reset between the segments: readies
-                            and ``res_valid`` low after edges E to R-1, transfers at R+1, the first
-                            command by R+4. Then ``test_mode`` = 0 and a synchronised reset in the
-                            middle of the traffic. CU_COUNT after every segment.
+                            and ``res_valid`` low after edges E to R-1, the first command, neighbour
+                            and original transfers at R+1. Then ``test_mode`` = 0 and a synchronised
+                            reset in the middle of the traffic. CU_COUNT after every segment.
 ``+test=handover``          Two CUs from a core reset with the originals held back until edge R plus a
                             delay. The delay at which CU 1 starts to wait for CU 0 is found, and the
                             delays around it are swept. One cycle more of delay must delay each result
@@ -232,10 +233,6 @@ The points below are open after sign-off.
   the extra cycle that a late sample can add is never exercised.
 * The handover run compares result edges between trials that each start from a
   core reset, so it relies on identical result timing after every core reset.
-* Some testbench checks are looser than the RTL. The first command transfer
-  after a core reset is allowed up to R+6 (R+4 in test mode), where the RTL
-  gives R+3 (R+1), and two beats are allowed after a sequence error, where the
-  RTL takes at most one.
 * The hold slack of +3.5 ps at the FF corner and the static drop of 1.50% on
   VDD against 2% leave little margin (whole sign-off of commit 4b3921b).
 * Timing through the SRAM macros rests on their typical-only views, derated by

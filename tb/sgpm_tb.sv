@@ -399,10 +399,10 @@ module sgpm_tb;
 
   // Positions change only at a rising edge, with the sources stopped, so the
   // falling-edge processes never see a half-updated state.
-  task automatic start_sources(int first, int last);
+  task automatic start_sources(int first, int last, int command_end = -1);
     @(posedge clk);
     cmd_pos = cu_cmd(first);
-    cmd_end = cu_cmd(last);
+    cmd_end = (command_end < 0) ? cu_cmd(last) : command_end;
     nbr_pos = cu_nbr(first);
     nbr_end = cu_nbr(last);
     org_cu = first;
@@ -446,17 +446,16 @@ module sgpm_tb;
   // Core reset and its exact latencies
   // ==========================================================================
 
-  longint reset_low_edge        = 0;
-  longint reset_high_edge       = 0;
-  longint first_cmd_after_reset = -1;
-  bit     reset_watch           = 1'b0;
-  bit     reset_direct          = 1'b0;
+  longint reset_low_edge  = 0;
+  longint reset_high_edge = 0;
+  bit     reset_watch     = 1'b0;
+  bit     reset_direct    = 1'b0;
 
   // E = first edge sampling rst_n low, R = first edge sampling it high again.
   // Through the synchroniser, readies and res_valid are low in the cycles
-  // after edges E+1 .. R+1 and the neighbour and original ports take a
-  // transfer at edge R+3. With test_mode = 1 the reset bypasses the
-  // synchroniser: low after edges E .. R-1, transfer at edge R+1.
+  // after edges E+1 .. R+1 and every input port takes its first transfer at
+  // edge R+3. With test_mode = 1 the reset bypasses the synchroniser: low
+  // after edges E .. R-1, first transfers at edge R+1.
   always @(negedge clk) begin
     longint low_from;
     longint low_to;
@@ -469,12 +468,14 @@ module sgpm_tb;
                          cycle - reset_low_edge, cmd_ready, nbr_ready, org_ready, res_valid));
       end
       if (cycle == low_to + 1) begin
-        if (!(nbr_valid && nbr_ready && org_valid && org_ready))
-          fail($sformatf("no neighbour and original transfer at edge R+%0d (nbr %b/%b org %b/%b)",
-                         low_to + 2 - reset_high_edge, nbr_valid, nbr_ready, org_valid, org_ready));
+        if (!(cmd_valid && cmd_ready && nbr_valid && nbr_ready && org_valid && org_ready))
+          fail($sformatf("no transfer on every input port at edge R+%0d (cmd %b/%b nbr %b/%b org %b/%b)",
+                         low_to + 2 - reset_high_edge, cmd_valid, cmd_ready,
+                         nbr_valid, nbr_ready, org_valid, org_ready));
+        else
+          $display("reset: first command, neighbour and original transfers at edge R+%0d",
+                   low_to + 2 - reset_high_edge);
       end
-      if (cycle >= reset_high_edge && first_cmd_after_reset < 0 && cmd_valid && cmd_ready)
-        first_cmd_after_reset = cycle + 1;
     end
   end
 
@@ -493,7 +494,7 @@ module sgpm_tb;
 
   // Sources restart with CUs first .. last-1 (first < 0: the next expected CU)
   // while rst_n is still low, so a transfer is offered in the first cycle.
-  task automatic core_reset(int first, int last, int hold);
+  task automatic core_reset(int first, int last, int hold, int command_end = -1);
     int stalls [4];
     stalls = '{cmd_stall, nbr_stall, org_stall, res_stall};
     stop_sources();
@@ -502,7 +503,6 @@ module sgpm_tb;
     cmd_quiet_check = 1'b0;
     reset_low_edge = cycle + 1;
     reset_high_edge = 64'h7FFF_FFFF_FFFF;
-    first_cmd_after_reset = -1;
     reset_watch = 1'b1;
 
     fork
@@ -517,17 +517,12 @@ module sgpm_tb;
     restart_cu = first;
     restart_results = results;
     set_stalls(0, 0, 0, 0);
-    start_sources(first, last);
+    start_sources(first, last, command_end);
 
     @(negedge clk);
     rst_n = 1'b1;
     reset_high_edge = cycle + 1;
     wait_clk(12);
-    if (first_cmd_after_reset < 0 || first_cmd_after_reset > reset_high_edge + (reset_direct ? 4 : 6))
-      fail($sformatf("no command transfer within %0d cycles of R (first at R+%0d)",
-                     reset_direct ? 4 : 6, first_cmd_after_reset - reset_high_edge));
-    else
-      $display("reset: first command transfer at R+%0d", first_cmd_after_reset - reset_high_edge);
     reset_watch = 1'b0;
     set_stalls(stalls[0], stalls[1], stalls[2], stalls[3]);
     if (!core_reset_seen) fail("STATUS.CORE_RESET never read as 1 during the core reset");
@@ -848,13 +843,23 @@ module sgpm_tb;
     if (value !== {31'h0, expected}) fail($sformatf("CTRL %s: reads %h, expected %0d", what, value, expected));
   endtask
 
+  // A halting segment offers at least two beats past the erroneous one, so
+  // that a second beat taken before the port halts is seen.
+  function automatic int halt_end(int s);
+    int last_beat;
+    if (seg_halt(s) == 32'hFFFF_FFFF) return -1;
+    last_beat = cu_cmd(seg_last(s));
+    if (last_beat < seg_halt(s) + 3) last_beat = seg_halt(s) + 3;
+    return (last_beat > n_cmd) ? n_cmd : last_beat;
+  endfunction
+
   task automatic run_misaligned();
     int base;
     int halt;
     load_case("misaligned");
     set_stalls(0, 0, 0, 0);
     enable_engine();
-    start_sources(seg_first(0), seg_last(0));
+    start_sources(seg_first(0), seg_last(0), halt_end(0));
     for (int s = 0; s < n_segments; s++) begin
       base = results;
       halt = seg_halt(s);
@@ -867,8 +872,11 @@ module sgpm_tb;
         // cmd_ready must stay low from here until the core reset below
         cmd_quiet_check = 1'b1;
         wait_clk(600);
-        if (cmd_pos > halt + 3)
-          fail($sformatf("%0d command beats taken after the sequence error", cmd_pos - halt - 1));
+        if (cmd_pos > halt + 2)
+          fail($sformatf("%0d command beats taken after the sequence error, at most 1 allowed",
+                         cmd_pos - halt - 1));
+        else
+          $display("segment %0d: %0d command beats taken after the sequence error", s, cmd_pos - halt - 1);
         poll_reg(REG_STATUS, 32'h8, 32'h8, 20, "STATUS.HALTED");
         poll_reg(REG_ERROR, 32'h1, 32'h1, 20, "ERROR.SEQUENCE");
         check_latency($sformatf("with segment %0d halted", s));
@@ -877,7 +885,7 @@ module sgpm_tb;
         fail($sformatf("segment %0d: %0d results, expected %0d", s, results - base,
                        expected_in(seg_first(s), seg_last(s))));
       if (halt != 32'hFFFF_FFFF && s + 1 < n_segments) begin
-        core_reset(seg_first(s + 1), seg_last(s + 1), 30);
+        core_reset(seg_first(s + 1), seg_last(s + 1), 30, halt_end(s + 1));
         set_stalls(10, 10, 10, 10);
       end
     end
