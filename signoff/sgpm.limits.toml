@@ -86,3 +86,9 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max    = 16000
+
+# Outline fixed at RTL freeze: 254.02 x 181.44 um die, 1.4:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 46080
+max    = 46100
