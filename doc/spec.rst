@@ -26,6 +26,12 @@ The sizing parameter ``LANES`` is the number of samples per cycle through the
 blend and the Hadamard transform. It is 16 by default and 8 is accepted, because
 the transform works on groups of eight samples.
 
+The cell figure has two values. The planned size, about 50,000 placed
+standard cells with ten macros, is the project's own figure, and the design is
+held to it (README, targets table). The specification's cell ceiling of
+100,000 is deliberately twice the planned size, so that a change of synthesis
+settings alone cannot fail the size bar; it is a ceiling, not a plan.
+
 The main figures are given in the following table. Measured values come
 from the signed-off layout and its whole sign-off run, or from the bench, as
 the run records say.
@@ -35,7 +41,7 @@ Figure                               Value               Limit      Status
 ===================================  ==================  =========  =======================
 Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+31.6 ps)
 Fabric clock ``hclk``                500 MHz             500 MHz    met
-Placed standard cells                48,143                         measured
+Placed standard cells                48,143              100,000    measured (plan 50,000)
 SRAM macros                          10                             fixed
 Die outline                          254.02 x 181.44 um             measured
 Starting utilisation                 45.6%               46%        measured
