@@ -68,13 +68,13 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=registers",
+      "+test=core_reset +hclk_ns=2.293",
+      "+test=fabric_reset +hclk_ns=2.137",
+      "+test=registers +hclk_ns=2.411",
       "+test=misaligned",
       "+test=edge",
-      "+test=test_mode",
-      "+test=handover"
+      "+test=test_mode +hclk_ns=2.719",
+      "+test=handover +hclk_ns=2.053"
     ],
     "timescale": "1ns/1ps"
   },

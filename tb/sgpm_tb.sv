@@ -16,6 +16,7 @@ module sgpm_tb;
   localparam int  CU_MAX    = 256;
   localparam int  META_MAX  = 64;
   localparam int  MAX_FAILS = 8;
+  localparam int  SNAPSHOT_READS = 200;
 
   localparam real HCLK_PERIOD = 2.0;
   localparam real HCLK_PHASE  = 0.37;
@@ -85,7 +86,11 @@ module sgpm_tb;
   logic [15:0]  scan_in   = '0;
   logic [15:0]  scan_out;
 
+`ifdef BENCH_LANES
+  sgpm #(.LANES(`BENCH_LANES)) dut (
+`else
   sgpm dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -123,9 +128,23 @@ module sgpm_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A fabric period of an odd number of picoseconds moves the phase of hclk
+  // against clk at every fabric cycle and reaches each picosecond alignment
+  // once in 1,000 cycles. The high phase takes the odd picosecond.
+  real hclk_period_ns;
+  real hclk_high_ns;
+
   initial begin
+    if (!$value$plusargs("hclk_ns=%f", hclk_period_ns)) hclk_period_ns = HCLK_PERIOD;
+    if (hclk_period_ns < HCLK_PERIOD) $fatal(1, "hclk period %0.3f ns is shorter than %0.3f ns", hclk_period_ns, HCLK_PERIOD);
+    hclk_high_ns = $ceil(hclk_period_ns * 500.0 - 0.01) / 1000.0;
     #(HCLK_PHASE);
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever begin
+      hclk = 1'b1;
+      #(hclk_high_ns);
+      hclk = 1'b0;
+      #(hclk_period_ns - hclk_high_ns);
+    end
   end
 
   // ==========================================================================
@@ -160,6 +179,7 @@ module sgpm_tb;
   endtask
 
   task automatic finish_run();
+    $display("run length: %0d clk cycles, %0d hclk cycles", cycle, hclk_cycle);
     if (fails == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -167,6 +187,10 @@ module sgpm_tb;
     end
     $finish;
   endtask
+
+  longint hclk_cycle = 0;
+
+  always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -813,8 +837,22 @@ module sgpm_tb;
     load_case("registers");
     set_stalls(5, 5, 5, 5);
     enable_engine();
-    run_stream(0, n_cu, 50000, "registers traffic");
+    traffic_done = 1'b0;
+    fork
+      begin
+        run_stream(0, n_cu, 50000, "registers traffic");
+        traffic_done = 1'b1;
+      end
+      watch_count();
+    join
     poll_reg(REG_CU_COUNT, n_cu, 32'hFFFF_FFFF, 20, "CU_COUNT after traffic");
+
+    // With a fabric period that drifts against clk, every snapshot
+    // handshake meets another alignment of the two clocks
+    for (int i = 0; i < SNAPSHOT_READS; i++) begin
+      expect_reg(REG_CU_COUNT, n_cu, 32'hFFFF_FFFF, $sformatf("CU_COUNT, snapshot %0d", i));
+      expect_reg(REG_LATENCY, latency_expected, 32'hFFFF_FFFF, $sformatf("LATENCY, snapshot %0d", i));
+    end
     ahb_read(REG_LATENCY, SIZE_WORD, value);
     if (value[7:0] == 0 || value[7:0] > LATENCY_BOUND || value[31:8] != 0)
       fail($sformatf("LATENCY reads %h", value));
@@ -834,6 +872,24 @@ module sgpm_tb;
     if (value !== 32'h0) fail($sformatf("ERROR reads %h after clearing all", value));
     check_ctrl_write(12'h004, SIZE_WORD, 32'h0, 0, "disable at the end");
     poll_reg(REG_STATUS, 32'h0, 32'hFFFF_FFFF, 20, "STATUS disabled");
+  endtask
+
+  // CU_COUNT read while results arrive never falls and never runs ahead of
+  // the results that the bench has taken
+  bit traffic_done = 1'b0;
+
+  task automatic watch_count();
+    logic [31:0] value;
+    logic [31:0] last = '0;
+    int reads = 0;
+    while (!traffic_done) begin
+      ahb_read(REG_CU_COUNT, SIZE_WORD, value);
+      if (value < last || value > results)
+        fail($sformatf("CU_COUNT reads %0d during traffic, after %0d, with %0d results taken", value, last, results));
+      last = value;
+      reads++;
+    end
+    $display("registers: %0d CU_COUNT reads during traffic, last %0d", reads, last);
   endtask
 
   task automatic check_ctrl_write(logic [11:0] addr, logic [2:0] size, logic [31:0] data,
@@ -1027,7 +1083,7 @@ module sgpm_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     rand_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d period %0.3f ns, fabric %0.3f ns", test_name, seed, period_ns, hclk_period_ns);
 
     // both resets at the start
     rst_n = 1'b0;
