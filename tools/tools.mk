@@ -62,6 +62,34 @@ $(SYNTH_DIR)/sgpm.v: $(SYNTH_DIR)/inputs.sha256
 	@cat $(SYNTH_DIR)/vt.rpt
 
 # ============================================================================
+# Bench and synthesis at another lane count
+# ============================================================================
+
+# The sign-off bench runs the RTL at its default of 16 lanes and cannot set
+# a parameter. This target runs every run of the bench at BENCH_LANES and
+# synthesizes that width. It is not part of CI or of the sign-off.
+BENCH_LANES ?= 8
+BENCH_DIR    = build/lanes$(BENCH_LANES)
+BENCH_FILES  = $(RTL_FILES) $(sort $(wildcard models/*.sv)) tb/scan/icg_cells.sv tb/sgpm_tb.sv
+
+.PHONY: lanes
+
+lanes:
+	@rm -rf $(BENCH_DIR)/bench && mkdir -p $(BENCH_DIR)/bench
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_DIR)/bench/runs.txt
+	@failed=0; run=0; while read -r args; do run=$$((run + 1)); \
+	  $(SIM_RUN) +define+BENCH_LANES=$(BENCH_LANES) $(BENCH_FILES) --top sgpm_tb --seed 1 $$args \
+	    > $(BENCH_DIR)/bench/run$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/bench/run$$run.log; then verdict=PASS; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-40s %s\n' "$$verdict" "$$args" "$$(grep -h '^run length' $(BENCH_DIR)/bench/run$$run.log)"; \
+	done < $(BENCH_DIR)/bench/runs.txt; \
+	grep -q . $(BENCH_DIR)/bench/runs.txt || { echo "no bench runs found"; exit 1; }; \
+	echo "bench at LANES=$(BENCH_LANES): $$failed of $$run runs failed"; [ $$failed -eq 0 ]
+	$(MAKE) synth LANES=$(BENCH_LANES) SYNTH_DIR=$(BENCH_DIR)/synth
+
+# ============================================================================
 # Equivalence
 # ============================================================================
 
