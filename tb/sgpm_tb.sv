@@ -155,6 +155,7 @@ module sgpm_tb;
   int          seed;
   int          fails = 0;
   longint      cycle = 0;
+  longint      hclk_cycle = 0;
   longint      watchdog_cycles = 600000;
   logic [31:0] rand_state = 32'h1;
   int          lanes = 16;
@@ -187,8 +188,6 @@ module sgpm_tb;
     end
     $finish;
   endtask
-
-  longint hclk_cycle = 0;
 
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
@@ -291,6 +290,7 @@ module sgpm_tb;
   // Every variable starts at a known value, because netlist runs fill
   // uninitialised bench variables at random.
   bit  bench_live = 1'b0;
+  bit  traffic_done = 1'b0;
   bit  sources_on = 1'b0;
   int  cmd_stall  = 0;
   int  nbr_stall  = 0;
@@ -876,8 +876,6 @@ module sgpm_tb;
 
   // CU_COUNT read while results arrive never falls and never runs ahead of
   // the results that the bench has taken
-  bit traffic_done = 1'b0;
-
   task automatic watch_count();
     logic [31:0] value;
     logic [31:0] last = '0;
