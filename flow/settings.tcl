@@ -151,7 +151,9 @@ set macro_clock_names     {clk rclk wclk}
 set macro_clock_levels_up 3
 set macro_clock_buffer    BUFx12f_ASAP7_75t_L
 set setup_margin          0
-set hold_margin           5
+# Sign-off read hold about 1.5 ps under the repair's own figure at FF, which
+# left the cmd_data inputs at +3.5 ps with a target of 5
+set hold_margin           10
 
 # ============================================================================
 # Routing
@@ -176,4 +178,4 @@ set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7
 # ============================================================================
 
 set eco_setup_margin      0
-set eco_hold_margin       5
+set eco_hold_margin       10
