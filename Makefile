@@ -60,7 +60,7 @@ REPORTS   = $(LAYOUT_DIR)/reports
 LOGS      = $(LAYOUT_DIR)/logs
 FLOW_BASE = flow/common.tcl flow/settings.tcl $(PNR_OPTIONS)
 
-.PHONY: floorplan place cts route eco final gds views signoff picture route-check ci ci-flow check-floorplan \
+.PHONY: floorplan place cts route eco final gds views update-views signoff margins picture route-check ci ci-flow check-floorplan \
   check-floorplan-selftest layout-force
 
 floorplan: $(REPORTS)/ir_drop.rpt
@@ -280,6 +280,15 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/6_final.odb flo
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/views.abstract.log 2>&1 \
 	  || { tail -30 $(LOGS)/views.abstract.log; exit 1; }
 
+# The abstract and both timing views are committed under views/ and held
+# equal to the built ones by the sign-off. This copies them over after a
+# layout change.
+COMMITTED_VIEWS = $(TOP).lef $(TOP).slow.lib $(TOP).fast.lib
+
+update-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
 $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
@@ -294,6 +303,19 @@ SIGNOFF_CONFIG = signoff/sgpm.toml
 signoff: gds final views check-floorplan
 	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
+
+# Margins by path class: the worst endpoints of the last sign-off run, and
+# the worst paths from and to the macros at each corner
+SIGNOFF_RUN = build/signoff/sgpm
+
+margins: final
+	@for corner in slow fast; do \
+	  REPORT_CORNER=$$corner $(PNR_RUN) flow/macro_margin.tcl > $(LOGS)/macro_margin.$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/macro_margin.$$corner.log; exit 1; }; \
+	  cat $(REPORTS)/macro_margin.$$corner.rpt; \
+	done
+	$(PYTHON) scripts/margin_classes.py --run $(SIGNOFF_RUN) > $(REPORTS)/margin_classes.rpt
+	@cat $(REPORTS)/margin_classes.rpt
 
 # README picture of the final layout
 picture: gds

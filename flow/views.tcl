@@ -44,6 +44,20 @@ proc open_m7_bands {lef_file} {
   close $channel
 }
 
+# The committed views are compared with the ones built here, so the header
+# names the make target and holds no version, date or path.
+proc write_view_header {view_file title open_mark close_mark} {
+  set channel [open $view_file r]
+  set text [read $channel]
+  close $channel
+  regsub {^\s*(#|/\*) generated-by:[^\n]*\n} $text "" text
+  set header "$open_mark [file tail $view_file] : $title$close_mark\n"
+  append header "$open_mark Written by make views from the final layout. Do not edit.$close_mark\n"
+  set channel [open $view_file w]
+  puts -nonewline $channel "$header$text"
+  close $channel
+}
+
 if {$corner eq "abstract"} {
   load_stage 6_final
   load_timing
@@ -51,6 +65,7 @@ if {$corner eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $lef_file
   write_sdc [file join $views $top_module.sdc]
   open_m7_bands $lef_file
+  write_view_header $lef_file "abstract view of the SGPM search engine" "#" ""
   exit
 }
 
@@ -69,4 +84,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 load_timing
 read_spef $spef
-write_timing_model -library_name ${top_module}_$corner [file join $views $top_module.$corner.lib]
+set lib_file [file join $views $top_module.$corner.lib]
+write_timing_model -library_name ${top_module}_$corner $lib_file
+set corner_name [dict get {slow SS fast FF} $corner]
+write_view_header $lib_file "$corner_name timing view of the SGPM search engine" "/*" " */"

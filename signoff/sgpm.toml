@@ -135,3 +135,19 @@ input_ns  = [0.0, 1.000]
 name      = "scan_*"
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/sgpm.lef"
+built     = "build/views/sgpm.lef"
+
+[[rebuilt]]
+committed = "views/sgpm.slow.lib"
+built     = "build/views/sgpm.slow.lib"
+
+[[rebuilt]]
+committed = "views/sgpm.fast.lib"
+built     = "build/views/sgpm.fast.lib"
