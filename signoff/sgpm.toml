@@ -151,3 +151,36 @@ built     = "build/views/sgpm.slow.lib"
 [[rebuilt]]
 committed = "views/sgpm.fast.lib"
 built     = "build/views/sgpm.fast.lib"
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# The layout from the plan to detailed placement runs again in the copy
+[[fault]]
+name    = "floorplan_hclk_pin"
+patch   = "tests/faults/hclk_pin_centre.patch"
+command = "make check-floorplan"
+says    = "FAIL  pin_sides"
+needs   = ["build/synth/sgpm.v"]
+
+[[fault]]
+name    = "scan_inputs_swapped"
+patch   = "tests/faults/scan_inputs_swapped.patch"
+command = "make -o build/layout/6_final.odb scan-sim CHECK_DB=build/layout/6_final.odb"
+says    = "lie on no chain"
+needs   = ["build/layout/6_final.odb"]
+
+[[fault]]
+name    = "reset_dropped"
+patch   = "tests/faults/res_valid_no_reset.patch"
+command = "make -o build/layout/6_final.odb xcheck CHECK_DB=build/layout/6_final.odb"
+says    = "rtl: FAIL"
+needs   = ["build/layout/6_final.odb", "build/checks/netlist/6_final.v"]
+
+[[fault]]
+name    = "slvt_heavy"
+patch   = "tests/faults/rvt_to_slvt.patch"
+command = "make -o build/layout/6_final.odb vt-share CHECK_DB=build/layout/6_final.odb"
+says    = "against a limit of 25%: FAIL"
+needs   = ["build/layout/6_final.odb"]
