@@ -5,9 +5,8 @@ SGPM Design Review
 .. sectnum::
    :suffix: .
 
-The architecture was reviewed before design work by independent reviewers who
-had no part in it and were given only the customer's requirements and the
-architecture. Each fault below was shown with a concrete case worked through
+The architecture was reviewed against the customer's requirements before
+design work. Each fault below was shown with a concrete case worked through
 the architecture, and the architecture was corrected for each of them.
 
 Faults found
@@ -114,11 +113,12 @@ named in the last column.
      - Static drop run at the floorplan with the stated macro power, then the
        sign-off drop check at the first full pass.
 
-Later review
-============
+Later findings
+==============
 
-A second review of the architecture found one further fault, given in the
-following table.
+The design as built was examined again after the first sign-off. The findings
+are given in the following table. Items R10 to R12 concern the margins of the
+signed-off layout and the reach of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +137,41 @@ following table.
      - The command port halts at the first sequence error until a core reset
        (SGPM Search Engine Interface, section 10).
      - ``+test=misaligned``
+   * - R10
+     - Margins by path class. The first sign-off held the ``cmd_data`` inputs
+       at +3.5 ps of hold at FF against a repair target of 5 ps, because the
+       sign-off reads hold about 1.5 ps under the repair's own figure, and 93
+       input, 410 register and 959 scan endpoints lay under 10 ps. The VDD drop
+       was 1.50% against 2%.
+     - minor
+     - Hold repair target raised from 5 to 10 ps after the clock tree, at
+       global routing and in the ECO. FF hold is now +9.0 ps with 68 endpoints
+       under 10 ps, setup at SS +33.4 ps, for 574 more cells. The drop was
+       traced to the west end of a 12.9 um rail segment beside the west
+       regfile, 5 um from the nearest M2 to M5 via stack, and is accepted.
+     - Run record "Margins by path class", ``make margins``.
+   * - R11
+     - Crossings at one phase. The testbench ran ``hclk`` at exactly twice the
+       core period with a fixed offset, so every synchroniser, the status
+       snapshot and the fabric reset path saw one alignment only. No failing
+       case was found once the phase drifted.
+     - minor
+     - Five runs take a fabric period of an odd number of picoseconds (2.053 to
+       2.719 ns) and pass through all 1,000 alignments. The register run reads
+       CU_COUNT during traffic and 200 snapshots after it.
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=registers``,
+       ``+test=test_mode`` and ``+test=handover``. Run record "Crossings with
+       a drifting fabric phase".
+   * - R12
+     - The accepted lane count of 8 had passed only in a scratch copy of the
+       testbench, since the sign-off testbench cannot set a parameter. No
+       failing case was found.
+     - minor
+     - ``make lanes`` runs every testbench run at ``LANES`` = 8 and
+       synthesizes that width, outside CI and the sign-off. All ten runs pass,
+       with 13,650 cycles per CTU, LATENCY 17 and 36,295 cells.
+     - Run record "Bench and synthesis at 8 lanes". The mutant of the
+       time-stamp increment that only 8 lanes would show stays listed.
 
 Figures rechecked
 =================
