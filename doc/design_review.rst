@@ -100,7 +100,8 @@ named in the last column.
      - Core sized from the area at the floorplan, about 247 x 176 um. Lane
        count chosen on the expected placed count, the synthesised count times
        the growth measured at the trial placement (1.2 until then).
-     - Run records (runs/) of the first synthesis and the trial placement,
+     - Run records "First synthesis of the SGPM" and "Trial placement and
+       lane count",
        with both counts, the growth and the lane decision.
        ``scripts/check_floorplan.py`` measures the utilisation.
    * - R8
@@ -111,7 +112,8 @@ named in the last column.
      - Wider and denser M6 straps over the outer macro columns, where no
        signal needs M6. The drop is checked at the floorplan.
      - Static drop run at the floorplan with the stated macro power, then the
-       sign-off drop check at the first full pass.
+       sign-off drop check, which passed once the grid of run record "Static
+       drop of the SGPM power grid" was in (1.50% on VDD).
 
 Later findings
 ==============
@@ -176,13 +178,16 @@ signed-off layout and the reach of the testbench.
 Figures rechecked
 =================
 
-The following figures were recomputed without finding a fault: the macro area
+The following figures of the architecture were derived again in the SGPM
+Search Engine Specification and hold: the macro area
 (13,011 um2), the cycles per CTU (6,144 at 16 lanes and 12,288 at 8), the
 capacity of the neighbour store (seven 32x32 CUs), the prediction window
 (every mode reads inside its 129 samples), the SATD and result widths (23 bits,
-60 of 64 result bits), the command length (at most three beats), the pin counts
+61 of 64 result bits), the command length (at most three beats), the pin counts
 against the edges, the port budgets at the slow and fast corners, the macro read
 path (240 ps derated clock to output into a channel register), the early macro
-clock branch and the absence of deadlock with ``res_ready`` held low. The last
-case is exercised by ``+test=stalls``, and malformed command fields by
-``+test=edge``.
+clock branch and the absence of deadlock with ``res_ready`` held low.
+Malformed command fields are run by ``+test=edge``. The stall runs hold
+``res_ready`` low at random, but no run is known to fill the result queue, so
+the deadlock case rests on the design of the queue (SGPM Search Engine
+Interface, section 9) and is not run to its limit.

@@ -9,21 +9,131 @@ Block
 =====
 
 The SGPM engine is one hard block per encoder core, with the top module
-``sgpm`` and no partition below it. It is built in ASAP7 on a core of about
-247 x 176 um, runs its streams on the core clock ``clk`` at 1.0 GHz and its
-AHB-Lite register port on the fabric clock ``hclk`` at 500 MHz. The port
-budgets outside the block, the floorplan and the power grid are given in the
-SGPM Search Engine Specification, sections 5 and 6, and the port behaviour in
-the SGPM Search Engine Interface.
+``sgpm`` and no partition below it. It is built in ASAP7 on a die of
+254.02 x 181.44 um (core 249.70 x 177.12 um), runs its streams on the core
+clock ``clk`` at 1.0 GHz and its AHB-Lite register port on the fabric clock
+``hclk`` at 500 MHz. The port behaviour is given in the SGPM Search Engine
+Interface, and the floorplan and power grid in the SGPM Search Engine
+Specification, sections 5 and 6.
 
-Clocks and resets
-=================
+Unless stated otherwise, every measured figure in these notes comes from the
+whole sign-off of the release candidate, commit a6bf874, run from a clean
+checkout (run record "Sign-off of the head and release 1.0"). The port timing
+figures are read off the committed timing views of the same layout with
+``scripts/view_ports.py`` at a port slew of 20 ps and a load of 4 fF.
 
-``clk`` enters at the centre of the south edge, where the core clock tree
-starts. ``hclk`` enters at the west part of the south edge and its tree stays
-in the south-west corner. The two clocks are asynchronous inside the block. If
-the chip derives ``hclk`` from the core clock, the block still treats the two
-as asynchronous, and the AHB ports are timed to ``hclk`` at the block boundary.
+Hand-off files
+==============
+
+``make views`` writes the views from the final layout into ``build/views``.
+The LEF and both Liberty files are also committed under ``views/``, and the
+sign-off holds each committed view equal to the one just built (Liberty
+figures within 1%). ``make update-views`` copies them over after a layout
+change. GDS, netlist and SPEF are build products and are never committed. The
+files are given in the following table.
+
+===================  =================  =======  ================================================
+File                 Make target        Corner   Contents
+===================  =================  =======  ================================================
+``6_final.gds``      ``make gds``       none     layout merged with the standard cell layouts,
+                                                 the macros as placeholders (``build/layout``)
+``sgpm.lef``         ``make views``     none     abstract: size, pins with layer and shape,
+                                                 obstructions, M9 supply pins (``views/``)
+``sgpm.slow.lib``    ``make views``     SS       timing model, 0.63 V, 100 C (``views/``)
+``sgpm.fast.lib``    ``make views``     FF       timing model, 0.77 V, 0 C (``views/``)
+``sgpm.v``           ``make views``     none     scan-inserted netlist of the final layout
+``sgpm.slow.spef``   ``make views``     SS       parasitics extracted from the routed block
+``sgpm.fast.spef``   ``make views``     FF       parasitics extracted from the routed block
+``sgpm.sdc``         ``make views``     none     constraints of the func mode as the layout read
+                                                 them
+===================  =================  =======  ================================================
+
+Each Liberty file is written in a session that loads its corner alone, so the
+fast view holds the fast clock to output. The views are written without the
+port drivers of the block's constraints, so no driver is counted into the arcs.
+The constraints of both modes are in ``constraints/`` (``sgpm_func.sdc`` and
+``sgpm_shift.sdc`` with the shared ``sgpm_common.sdc``).
+
+The views cannot express the following:
+
+* the SRAM macros have typical-only timing views, derated by 10% at SS and FF,
+  so every arc through a macro and every figure that rests on one is an
+  estimate,
+* the LEF has no antenna figures for the block's pins,
+* the timing model holds the block in func mode only. Shift mode must be
+  timed from the netlist, the SPEF and ``sgpm_shift.sdc``,
+* the crossings between ``clk`` and ``hclk`` are inside the block and appear
+  in no arc.
+
+Clocks
+======
+
+Both clock trees start at their pins on the south edge. The insertion delay of
+each clock and the skew at the port registers are given in the following
+table. The mean arrival at the registers is what the port budgets are counted
+from. The clock tree paths are the Liberty views' figures in ps at a 20 ps
+slew. No view is written at TT.
+
+=======================================  ==========  ==========  ==========
+Figure                                   SS          TT          FF
+=======================================  ==========  ==========  ==========
+``clk`` mean arrival at the registers    231.3 ps    172.6 ps    139.8 ps
+``clk`` port skew (485 port registers)   8.5 ps      8.2 ps      8.1 ps
+``clk`` clock tree path, min / max       164 / 255   no view     104 / 164
+``hclk`` mean arrival at the registers   58.9 ps     43.7 ps     35.2 ps
+``hclk`` port skew (67 port registers)   1.4 ps      1.5 ps      1.6 ps
+``hclk`` clock tree path, min / max      49 / 57     no view     31 / 36
+=======================================  ==========  ==========  ==========
+
+The skew over all registers of ``clk`` is 30.1 ps at SS, and the largest
+clock slew 31.1 ps at TT. The two clocks are asynchronous inside the block. If
+the chip derives ``hclk`` from the core clock, the block still treats them as
+asynchronous, and the AHB ports are timed to ``hclk`` at the block boundary.
+
+Port timing
+===========
+
+The budgets outside the block are counted from the mean clock arrival at the
+registers (SGPM Search Engine Specification, section 5). An input with budget
+``D`` at the port must therefore meet ``setup <= T - L - D`` and
+``hold <= L`` in the view, where ``T`` is the period and ``L`` the mean
+arrival. An output must meet ``clock to output <= T + L - D``. The worst
+figures of each group at SS are compared with these bounds in the following
+table. The FF view meets them too, against its shorter arrival of 139.8 ps
+for ``clk`` and 35.2 ps for ``hclk``.
+
+===========================  =========  ==============  ==========  =====
+Group                        Budget     View, SS        Bound       Check
+===========================  =========  ==============  ==========  =====
+``cmd_*`` inputs             450 ps     setup 89 ps     319 ps      met
+                                        hold 155 ps     231 ps      met
+``nbr_*`` inputs             550 ps     setup 73 ps     219 ps      met
+                                        hold 143 ps     231 ps      met
+``org_*`` inputs             400 ps     setup 35 ps     369 ps      met
+                                        hold 162 ps     231 ps      met
+``res_ready``                500 ps     setup 157 ps    269 ps      met
+                                        hold 147 ps     231 ps      met
+``cmd_ready``                450 ps     542 ps          781 ps      met
+``nbr_ready``                550 ps     494 ps          681 ps      met
+``org_ready``                400 ps     567 ps          831 ps      met
+``res_valid``, ``res_data``  500 ps     536 ps          731 ps      met
+``ahb_*`` inputs             1,000 ps   setup 220 ps    941 ps      met
+                                        hold 4 ps       59 ps       met
+``ahb_*`` outputs            1,000 ps   522 ps          1,059 ps    met
+===========================  =========  ==============  ==========  =====
+
+The figure given for an output is its longest clock to output. An output
+must also hold its value until the external register has taken it, so its
+shortest clock to output must be at least ``L``. The shortest at FF are
+195 ps on ``res_data`` against 139.8 ps and 94 ps on ``ahb_hrdata`` against
+35.2 ps.
+
+``rst_n`` has only a setup arc against ``clk`` in the view, because it enters
+a synchroniser and is bounded by a maximum delay of 1.0 ns. ``hresetn`` is a
+synchronous ``hclk`` input with the 1.0 ns budget of the AHB port.
+
+Resets
+======
 
 ``rst_n`` is the reset of the encoder core. It is asynchronous and is
 synchronised inside the block, and it must stay low for at least two ``clk``
@@ -38,6 +148,8 @@ the CUs dropped by the reset are never returned.
 be released just after a rising edge of ``hclk``, within the 1.0 ns input budget.
 A fabric reset clears ENABLE, and the engine takes no new CU until software
 sets ENABLE again. A reset of one domain alone leaves the other domain running.
+``test_mode`` must be held at 0 in operation. At 1 it takes the core reset
+straight from ``rst_n``, without the synchroniser.
 
 For full throughput at 16 lanes the original source must supply one beat per
 cycle while a CU is being blended. Neighbour beats may be sent up to 131 beats
@@ -47,62 +159,94 @@ Pins and routing
 ================
 
 The pins are grouped by interface so that each stream faces its partner in the
-encoder core. The neighbour and original streams are on the north edge, the
-commands on the west edge, the results, the AHB-Lite port, the clocks and the
-resets on the south edge and the scan ports on the east edge. The exact
-placement and the pin counts are given in the SGPM Search Engine
-Specification, section 6.1.
+encoder core. All signal pins are 0.4 um long, on M5 on the north and south
+edges and on M4 on the west and east edges. Their places are given in the
+following table, with the span along the edge measured from the die's
+south-west corner (x on the north and south edges, y on the west and east
+edges).
+
+=================================  =====  ======  ==============================
+Pins                               Edge   Layer   Span
+=================================  =====  ======  ==============================
+``nbr_valid``, ``nbr_ready``,      north  M5      x 44.8 to 125.5 um
+``nbr_data[79:0]``
+``org_valid``, ``org_ready``,      north  M5      x 128.3 to 209.4 um
+``org_data[159:0]``
+``cmd_valid``, ``cmd_ready``,      west   M4      y 132.7 to 176.9 um
+``cmd_data[63:0]``
+``ahb_*``, ``hclk``, ``hresetn``   south  M5      x 44.5 to 86.6 um
+``res_valid``, ``res_ready``,      south  M5      x 89.5 to 164.5 um
+``res_data[63:0]``, ``clk``,
+``rst_n``
+``scan_*``, ``test_mode``          east   M4      y 4.4 to 19.3 um
+=================================  =====  ======  ==============================
 
 The block routes its signals on M2 to M7, and M8 and M9 carry its power only.
 Two bands running north to south at the west and east edges, each one sixth of
-the die width (about 41 um), hold no shape of the block on M7. They leave one
+the die width (42.34 um), hold no shape of the block on M7. They leave one
 third of the M7 tracks over the block to the encoder core's CTU buses. The
-abstract view blocks M7 only between the two bands (42.34 um to 211.68 um of
-the 254.02 um die width), so the core's router sees the bands as free.
+abstract view blocks M7 only between the two bands (x = 42.34 to 211.68 um),
+so the core's router sees the bands as free. M8 and M9 are blocked over the
+whole die, apart from the supply pins.
 
 Power
 =====
 
-The supply pins are on M9, on the mesh of M8 and M9 that covers the whole
-block. The static drop inside the block, from its M9 pins to the cells and
-macros, is held within 2% of the supply per rail (12.6 mV at 0.63 V). This is
-the share of this level only. The drop of the chip grid up to the M9 pins adds
+The block's supply pins are its twelve VDD and twelve VSS straps on M9, each
+1.6 um wide, running north to south over the full die height at a pitch of
+21.6 um for each net (VDD from x = 6.56 um, VSS from x = 3.36 um). The chip grid
+connects to them from above. Inside the block, M8 straps of 1.2 um at a pitch of
+10.8 um run east to west under them and feed M7 (0.544 um at 10.8 um, outside
+the bands), M6, M5 and the M1 and M2 rails. The macros are joined on M4 and M5
+by their own grids, and the outer RAM columns under the M7 bands by wider M6
+straps fed sideways across the bands.
+
+The static drop inside the block is held within 2% of the supply per rail,
+which is 14 mV at 0.70 V (TT, the corner of the sign-off's drop check). The
+sign-off read 10.5 mV (1.50%) on VDD and 8.79 mV (1.26%) on VSS, with the
+workload's power of 77.4 mW. The worst VDD point lies at the west end of a rail
+stretch in the top row beside the west regfile, and the worst VSS point at the
+VSS pin of a RAM under the east band (run record "Margins by path class"). The
+power counts 61.7 mW in the ten macros, which is 33.7 mW from their Liberty
+power at the workload's activity and the stated 3 mW for each 64x256 RAM and
+2 mW for each 128x64 regfile (28 mW) on top, and 15.7 mW in the cells. The
+flow's own drop run at the floorplan, with the stated macro power alone,
+reads 0.76% on VDD and 0.81% on VSS against 12.6 mV (2% of 0.63 V at SS).
+
+This is the share of this level only, with every M9 pin shape taken as an
+ideal source. The drop of the chip grid and its bumps up to the M9 straps adds
 to it, so the chip budget must keep its own drop to the block within what is
-left of the chip's limit. The drop is counted with 3 mW for each of the eight
-64x256 macros and 2 mW for each of the two 128x64 regfiles (28 mW in all),
-together with the power of the cells.
+left of the chip's limit.
 
 Scan
 ====
 
 The block has 16 scan chains between ``scan_in[15:0]`` and ``scan_out[15:0]``
-on the east edge. Chains 0 to 14 are clocked by ``clk`` (812 or 813 flops
-each) and chain 15 by ``hclk`` (73 flops). Every scan flop has only an inverted
-output, so a chain of odd length inverts the shifted data. In shift mode
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz.
-``scan_en`` also drives the test enable of all clock gates, and ``test_mode``
-takes the core reset straight from ``rst_n`` so that the tester controls it in
-capture. In functional use ``scan_en`` and ``test_mode`` must be held at 0.
+on the east edge. Chains 0 to 14 are clocked by ``clk`` and chain 15 by
+``hclk``. Every scan flop has only an inverted output, so a chain of odd length
+inverts the shifted data. The chains of the final layout, as traced by the
+scan shift check, are given in the following table.
 
-Hand-off views
-==============
+==========  ========  =======  ================
+Chain       Clock     Flops    Shifted data
+==========  ========  =======  ================
+0 to 8      ``clk``   813      inverted
+9 to 14     ``clk``   812      true
+15          ``hclk``  73       inverted
+==========  ========  =======  ================
 
-``make views`` writes the views handed to the chip team into ``build/views``
-from the final layout. They are given in the following table.
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. ``scan_en`` also drives the test enable of all 76 clock gates, and
+``test_mode`` takes the core reset straight from ``rst_n`` so that the tester
+controls it in capture. The scan ports have a budget of 500 ps in both modes.
+In functional use ``scan_en`` and ``test_mode`` must be held at 0.
 
-=======  ================================================================
-View     Contents
-=======  ================================================================
-GDS      layout of the block, merged with the standard cell layouts
-LEF      abstract with pins, obstructions and the M9 supply pins
-Liberty  timing model of the block at the slow (SS) and fast (FF) corners
-Netlist  scan-inserted gate-level netlist
-SPEF     parasitics extracted from the routed block
-SDC      constraints of the block by mode (``func`` and ``shift``)
-=======  ================================================================
+Estimates
+=========
 
-The SRAM macros of the kit are abstract models without layout, so the GDS
-holds them as placeholders. They come with typical-only timing views, which the
-flow derates by 10%. The block's SS and FF timing on paths through the macros,
-and all figures that rest on the macros, are therefore estimates. The macro
-power used for the drop is a stated figure, not a characterised one.
+The kit's SRAM macros are abstract models without layout, with typical-only
+timing views and a stated power. Every figure that passes through a macro is
+therefore an estimate: the setup and hold of the paths from and to the macros
+(the worst macro write holds +10.3 ps at FF), the macro part of the power
+(61.7 mW) and with it the static drop, and the GDS, which holds the macros as
+placeholders for the chip team's own macro layouts.

@@ -57,6 +57,11 @@ few gates of the occupancy logic before its flops. ``cmd_ready``,
 ``nbr_ready``, ``org_ready`` and ``res_valid`` come from a flop through one
 gate with the internal reset, and ``res_data`` comes straight from a flop.
 
+No ready depends on its valid in the same cycle, and a source may withdraw a
+beat that has not been transferred. Once ``res_valid`` is 1 it stays 1 and
+``res_data`` holds its value until the result is taken, unless a core reset
+withdraws it.
+
 The three input streams are independent of each other. Each of them carries
 its beats in CU order, and the engine takes the beats of a CU from each stream
 when it needs them. The beats per CU are given in the following table, for an
@@ -359,7 +364,7 @@ The register block is reset at every rising edge of ``hclk`` that samples
 are ignored. A transfer whose address phase is sampled at the first edge that
 samples ``hresetn`` high is taken.
 
-The snapshot request stays low for eight ``hclk`` cycles after that edge, and
+The snapshot request stays low until the seventh ``hclk`` edge after that edge, and
 the first snapshot is taken about eleven ``hclk`` cycles (22 ns) after it.
 CU_COUNT and LATENCY read 0 until then, and from then on give the core's values
 since the last core reset. Error events that the core raised during the fabric
@@ -397,6 +402,10 @@ the following table.
      - The candidate beats of the header already taken are accepted. That CU and
        every earlier one complete and return results. No further header is taken
        until ENABLE is set again.
+   * - ENABLE cleared while a header that was taken waits in the input buffer
+       or the descriptor queue
+     - ENABLE acts at the port only. The header was taken, so its CU is
+       executed and returns a result.
    * - Equal angle slots in one candidate
      - Legal. Both operands are the same prediction and the blended value is PA.
    * - Equal costs within a CU
@@ -420,6 +429,16 @@ the following table.
        and issue resumes when a result leaves.
    * - Core reset and fabric reset together
      - Each reset acts on its own domain and the order is free.
+   * - Write to CTRL or ERROR whose data phase ends at an edge that samples
+       ``hresetn`` low
+     - The reset wins and the write is lost.
+   * - Read of CU_COUNT or LATENCY at the edge at which a snapshot is taken
+     - The read returns the old or the new snapshot, never a mix, because all
+       bits load at one ``hclk`` edge.
+   * - Core reset during a snapshot handshake
+     - The handshake is not reset. A snapshot loaded before the reset carries
+       the count, LATENCY and error events from before it, and CU_COUNT and
+       LATENCY show them until the next snapshot is taken.
 
 Errors and recovery
 ===================

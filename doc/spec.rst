@@ -28,27 +28,28 @@ the transform works on groups of eight samples.
 
 The cell figure has two values. The planned size, about 50,000 placed
 standard cells with ten macros, is the project's own figure, and the design is
-held to it (README, targets table). The specification's cell ceiling of
-100,000 is deliberately twice the planned size, so that a change of synthesis
-settings alone cannot fail the size bar; it is a ceiling, not a plan.
+held to it (SGPM search engine, Targets and results). The specification's
+cell ceiling of 100,000 is deliberately twice the planned size, so that a
+change of synthesis settings alone cannot fail the size bar. It is a ceiling,
+not a plan.
 
-The main figures are given in the following table. Measured values come
-from the signed-off layout and its whole sign-off run, or from the bench, as
-the run records say.
+The main figures are given in the following table. Measured values come from
+the whole sign-off of commit a6bf874 from a clean checkout and its testbench
+(run record "Sign-off of the head and release 1.0").
 
 ===================================  ==================  =========  =======================
 Figure                               Value               Limit      Status
 ===================================  ==================  =========  =======================
-Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+31.6 ps)
+Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+33.4 ps)
 Fabric clock ``hclk``                500 MHz             500 MHz    met
-Placed standard cells                48,143              100,000    measured (plan 50,000)
+Placed standard cells                49,666              100,000    measured (plan 50,000)
 SRAM macros                          10                             fixed
 Die outline                          254.02 x 181.44 um             measured
 Starting utilisation                 45.6%               46%        measured
 Cycles per CTU, sustained, 16 lanes  8,642               16,000     measured
 Last read to selector, 16 / 8 lanes  17 / 18 cycles      22 cycles  16 + 1 measured at 16
-SLVT share of cells                  3.0%                25%        measured
-Static drop per rail                 1.50% (VDD)         2%         measured
+SLVT share of cells                  2.9%                25%        measured
+Static drop per rail, TT             1.50% (VDD)         2%         measured
 ===================================  ==================  =========  =======================
 
 Algorithm
@@ -295,8 +296,8 @@ It fails a testbench run when that count exceeds 22, and the LATENCY register
 shows the largest count since the last core reset. The RTL gives 16 at 16 lanes
 and 17 at 8 lanes, that is 17 and 18 with the selector update, as the table
 plans. Every testbench run checks the count of 16 at 16 lanes, while the count
-at 8 lanes was seen only outside the sign-off (SGPM Search Engine
-Verification, section 7).
+of 17 at 8 lanes comes from ``make lanes``, outside the sign-off (run record
+"Bench and synthesis at 8 lanes").
 
 Schedule and throughput
 -----------------------
@@ -402,10 +403,13 @@ Originals     ``org_*``    400 ps
 Results       ``res_*``    500 ps
 AHB-Lite      ``ahb_*``    1.0 ns
 Fabric reset  ``hresetn``  1.0 ns
+Scan          ``scan_*``   500 ps
 ============  ===========  ==============
 
-Each valid and ready port is registered at the block edge, and each budget
-leaves most of the cycle to the path inside the block.
+Input data go straight into a register, and each valid or ready passes
+through at most a few gates between its port and a flop, so each budget leaves
+most of the cycle to the path inside the block. The scan ports keep their
+budget in both modes.
 
 Resets
 ------
@@ -536,23 +540,25 @@ M8, M9  mesh over the whole die, supply pins on M9
 The macros have their supply pins on M4 and are reached from the M5 straps. M6
 reaches M8 only through M7, so the outer macros under the reserved bands are
 fed sideways on M6 across the band, about 41 um. With the stock M6 straps
-(0.288 um wide at a 5.4 um pitch) one 3 mW macro would drop an estimated 15 to
-16 mV. The M6
-straps over the outer macro columns, where no signal needs M6, are therefore
-made wider and denser, with the width and pitch set by the drop run at the
-floorplan (planned).
+(0.288 um wide at a 5.4 um pitch) the drop run at the floorplan read 14.78 mV
+(2.35% of 0.63 V) at one macro (run record "Trial placement and lane count").
+The M6 straps over the outer macro columns, where no signal needs M6, are
+therefore made wider and denser, with four straps of 0.544 um in each 5.4 um
+pitch.
 
-The static drop must stay within 2% of the supply on VDD and on VSS, which is
-12.6 mV at 0.63 V and 14 mV at 0.7 V. The drop is counted with 3 mW for each
-64x256 macro and 2 mW for each 128x64 regfile, 28 mW for the ten macros,
-together with the power of the cells. It is checked at the floorplan, before
-placement, and again at sign-off.
+The static drop must stay within 2% of the supply on VDD and on VSS. The flow
+checks it at the floorplan against 12.6 mV (2% of 0.63 V at SS) with the
+stated macro power alone, 3 mW for each 64x256 macro and 2 mW for each 128x64
+regfile, 28 mW for the ten macros. The sign-off checks it at TT against 14 mV
+(2% of 0.70 V) with the workload's power of the cells and the macros, the
+stated figures included.
 
 Clock tree
 ----------
 
 The core clock tree starts at ``clk`` on the south edge, is built on M5 and
-above, and balances the flops to within 30 ps. The clock pins of the macros hang
+above, and balances the flops to a skew of about 30 ps (30.1 ps at SS in the
+sign-off of commit a6bf874). The clock pins of the macros hang
 on an earlier branch to cover their hold. The ``hclk`` tree stays in the
 south-west corner with the register block.
 

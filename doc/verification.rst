@@ -93,8 +93,11 @@ Method
 
 The testbench (``sgpm_tb``) drives and samples every port at the falling edge
 of its clock, so it never races the design at the rising edge in RTL or in a
-netlist. ``clk`` runs at 1.0 ns and ``hclk`` at 2.0 ns with a fixed offset of
-0.37 ns. Each source can hold its valid low at random with a set percentage,
+netlist. ``clk`` runs at 1.0 ns. ``hclk`` starts 0.37 ns later and runs at
+2.0 ns, or at the period given by ``+hclk_ns``, which must not be shorter. Five
+runs take a period of an odd number of picoseconds, so that the rising edge of
+``hclk`` moves against ``clk`` at every fabric cycle and passes through each of
+the 1,000 picosecond alignments in 1,000 fabric cycles. Each source can hold its valid low at random with a set percentage,
 and ``res_ready`` likewise, from a generator seeded by ``+seed``. The
 originals of a CU are sent once per candidate.
 
@@ -102,7 +105,8 @@ Every run checks the following:
 
 * every result beat, compared with the model's, and no result where none is
   expected,
-* ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 in every ``hclk`` cycle,
+* ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 in every ``hclk`` cycle outside
+  a fabric reset,
 * CONFIG reads 16 or 8, which sets the expected LATENCY of 16 or 17,
 * the assertions in the RTL, which fail the run: the latency bound of 22
   cycles, the original queue against popping when empty and overflow, the
@@ -116,52 +120,58 @@ Runs
 The sign-off runs the testbench ten times, with the plusargs of the design
 description. The runs are given in the following table.
 
-==========================  ============================================================================
-Plusargs                    Checks
-==========================  ============================================================================
-``+test=workload``          Ports always ready. Cycles per CTU, from the first command transfer to the
-                            last result over two CTUs, at most 16,000 (printed as ``ctu_cycles``).
-                            LATENCY 16, CU_COUNT 168, STATUS only ENABLED, ERROR 0.
-``+test=stalls +seed=1``    Stalls drawn per run: 10 to 59% on commands and neighbours, 10 to 49% on
-``+test=stalls +seed=2``    originals, 10 to 69% on results. CU_COUNT, LATENCY and STATUS at the end.
-``+test=core_reset``        A first core reset with the header of CU 6 taken alone, the originals
-                            stopped halfway through CU 5 and the neighbours two CUs ahead, then a second
-                            at a random point with 10% stalls on every port. Readies and ``res_valid``
-                            low after edges E+1 to R+1, the first command, neighbour and original
-                            transfers at R+3, STATUS.CORE_RESET seen, CTRL kept, CU_COUNT counted from
-                            the last reset.
-``+test=fabric_reset``      ``hresetn`` low for about ten ``hclk`` cycles after three results. A write
-                            and a read of CTRL in the first cycle after the release, ID and ERROR after
-                            it, no header taken while ENABLE is 0, the CUs already taken completed,
-                            ENABLED and BUSY falling, all CUs completed once ENABLE is set again, and
-                            CU_COUNT counting all 16 across the fabric reset.
-``+test=registers``         Reset values, seven unused offsets read as zero after a write, writes to
-                            read-only registers ignored, byte and halfword reads of ID, CTRL written at
-                            each size and at several byte lanes and read back at once, no transfer without
-                            ``ahb_hsel``, ``ahb_hready`` or an active ``ahb_htrans``. Then six CUs: the
-                            ERROR value, clears by byte, halfword and word writes, CU_COUNT and LATENCY.
-``+test=misaligned``        Per segment, the results of the complete CUs, at most one beat taken after
-                            the erroneous beat while at least two more are offered, ``cmd_ready`` low
-                            for 600 cycles, STATUS.HALTED, ERROR.SEQUENCE and LATENCY while halted,
-                            recovery by a core reset with the first transfers at R+3.
-``+test=edge``              All edge cases of the case with stalls on every port, then ERROR, CU_COUNT
-                            and LATENCY.
-``+test=test_mode``         ``test_mode`` = 1 with a direct core reset between the segments: readies
-                            and ``res_valid`` low after edges E to R-1, the first command, neighbour
-                            and original transfers at R+1. Then ``test_mode`` = 0 and a synchronised
-                            reset in the middle of the traffic. CU_COUNT after every segment.
-``+test=handover``          Two CUs from a core reset with the originals held back until edge R plus a
-                            delay. The delay at which CU 1 starts to wait for CU 0 is found, and the
-                            delays around it are swept. One cycle more of delay must delay each result
-                            by at most one cycle and never bring it earlier.
-==========================  ============================================================================
+======================================  ========================================================================
+Plusargs                                Checks
+======================================  ========================================================================
+``+test=workload``                      Ports always ready. Cycles per CTU, from the first command transfer to
+                                        the last result over two CTUs, at most 16,000 (printed as
+                                        ``ctu_cycles``). LATENCY 16, CU_COUNT 168, STATUS only ENABLED, ERROR 0.
+``+test=stalls +seed=N``                Run with N = 1 and 2. Stalls drawn per run: 10 to 59% on commands and
+                                        neighbours, 10 to 49% on originals, 10 to 69% on results. CU_COUNT,
+                                        LATENCY and STATUS at the end.
+``+test=core_reset +hclk_ns=2.293``     A first core reset with the header of CU 6 taken alone, the originals
+                                        stopped halfway through CU 5 and the neighbours two CUs ahead, then a
+                                        second at a random point with 10% stalls on every port. Readies and
+                                        ``res_valid`` low after edges E+1 to R+1, the first command, neighbour
+                                        and original transfers at R+3, STATUS.CORE_RESET seen, CTRL kept,
+                                        CU_COUNT counted from the last reset.
+``+test=fabric_reset +hclk_ns=2.137``   ``hresetn`` low for about ten ``hclk`` cycles after three results. A
+                                        write and a read of CTRL in the first cycle after the release, ID and
+                                        ERROR after it, no header taken while ENABLE is 0, the CUs already taken
+                                        completed, ENABLED and BUSY falling, all CUs completed once ENABLE is
+                                        set again, and CU_COUNT counting all 16 across the fabric reset.
+``+test=registers +hclk_ns=2.411``      Reset values, seven unused offsets read as zero after a write, writes to
+                                        read-only registers ignored, byte and halfword reads of ID, CTRL written
+                                        at each size and at several byte lanes and read back at once, no
+                                        transfer without ``ahb_hsel``, ``ahb_hready`` or an active
+                                        ``ahb_htrans``. Then six CUs: the ERROR value, clears by byte, halfword
+                                        and word writes, CU_COUNT and LATENCY. CU_COUNT read back to back during
+                                        the traffic never falls and never runs ahead of the results taken, and
+                                        200 reads each of CU_COUNT and LATENCY after it return the final values.
+``+test=misaligned``                    Per segment, the results of the complete CUs, at most one beat taken
+                                        after the erroneous beat while at least two more are offered,
+                                        ``cmd_ready`` low for 600 cycles, STATUS.HALTED, ERROR.SEQUENCE and
+                                        LATENCY while halted, recovery by a core reset with the first transfers
+                                        at R+3.
+``+test=edge``                          All edge cases of the case with stalls on every port, then ERROR,
+                                        CU_COUNT and LATENCY.
+``+test=test_mode +hclk_ns=2.719``      ``test_mode`` = 1 with a direct core reset between the segments: readies
+                                        and ``res_valid`` low after edges E to R-1, the first command, neighbour
+                                        and original transfers at R+1. Then ``test_mode`` = 0 and a synchronised
+                                        reset in the middle of the traffic. CU_COUNT after every segment.
+``+test=handover +hclk_ns=2.053``       Two CUs from a core reset with the originals held back until edge R plus
+                                        a delay. The delay at which CU 1 starts to wait for CU 0 is found, and
+                                        the delays around it are swept. One cycle more of delay must delay each
+                                        result by at most one cycle and never bring it earlier.
+======================================  ========================================================================
 
 Sign-off function checks
 ========================
 
 The sign-off command checks the function of the design in four steps. Their
-figures, all from the whole sign-off of commit 4b3921b (run record "Whole
-sign-off on the closed layout"), are given in the following table.
+figures, all from the whole sign-off of commit a6bf874 from a clean checkout
+(run record "Sign-off of the head and release 1.0"), are given in the
+following table.
 
 ================================  ==============  =====================================================
 Check                             Limit           Result
@@ -192,7 +202,7 @@ Project checks
 The project's own checks run on the final layout before the sign-off command,
 and each has a self-test, run by ``make ci``, that must fail on a broken input.
 They are given in the following table, with their results on the final layout
-of commit 4b3921b (run record "Whole sign-off on the closed layout").
+of commit a6bf874 (run record "Sign-off of the head and release 1.0").
 
 =====================  ===========================================  ==============================  ==============================================
 Check                  Method                                       Result                          Self-test
@@ -206,11 +216,29 @@ Reset from X           four-state simulation of the RTL and the     readies, ``r
                        applied, inputs left unknown where a         ``ahb_hresp`` known in every
                        master may leave them                        sample, every register reads
                                                                     its reset value
-SLVT share             counts cells by threshold flavour            3.0% against 25%                a netlist with 30% SLVT cells must fail
+SLVT share             counts cells by threshold flavour            2.9% against 25%                a netlist with 30% SLVT cells must fail
 Floorplan and scan     reads the placed design against the          utilisation 45.62%, both M7     a broken placement must fail on each of its
 targets                outline, utilisation, macros, M7 bands,      bands free, every pin on its    nine broken rules
                        pin edges, layers, taps and scan chains      edge, macros as planned
 =====================  ===========================================  ==============================  ==============================================
+
+Each check also has a fault planted by the sign-off command in a copy of the
+project, which must turn it from pass to fail. The faults are patches under
+``tests/faults``, each opening with the words "deliberate test bug". They are
+given in the following table, and all four were caught in the same run.
+
+=======================  ==========================================================  =====================
+Check                    Fault                                                       Failure printed
+=======================  ==========================================================  =====================
+Floorplan and scan       ``hclk`` placed in the centre stretch of the south edge;    ``FAIL  pin_sides``
+targets                  the layout runs again from the plan to detailed placement
+Scan shift               the first two scan flops by name trade the nets on their    ``lie on no chain``
+                         scan inputs in the netlist written for the checks
+Reset from X             the result valid flop of ``sgpm_select`` loses its core     ``rtl: FAIL``
+                         reset in the RTL
+SLVT share               every RVT cell with an SLVT twin swapped to it in the       ``FAIL`` against 25%
+                         netlist written for the checks (60.7% SLVT)
+=======================  ==========================================================  =====================
 
 Known weaknesses
 ================
@@ -220,20 +248,27 @@ The points below are open after sign-off.
 * Two mutants survive. The first inverts bit 7 of the time-stamp counter at
   the input of its increment in ``sgpm_latency_check``. Bit 7 then toggles every
   cycle, so a latency of an even count of cycles is still measured correctly.
-  At 16 lanes every latency is 16, and the testbench cannot set ``LANES``, so
-  the odd count of 17 at 8 lanes, which would catch it, never runs. The second
+  At 16 lanes every latency is 16, and the sign-off runs 16 lanes only, so
+  the odd count of 17 at 8 lanes, which would catch it, never runs there. The
+  second
   holds a bit of the angle ordering value in ``sgpm_pred`` at 1, which changes
   no output, ordering or timing for any mode.
-* ``LANES`` = 8 is not run by the sign-off testbench. The unit benches of the
-  blend lanes and the SATD engine and a copy of the testbench with
-  ``LANES`` = 8 passed, with LATENCY 17, outside the sign-off and without a
-  run record.
+* ``LANES`` = 8 is not run by the sign-off testbench. ``make lanes`` runs all
+  ten runs and synthesis at 8 lanes outside CI and the sign-off. At commit
+  4893f28 every run passed with LATENCY 17 and 13,650 cycles per CTU (run
+  record "Bench and synthesis at 8 lanes"). No layout, gate-level simulation,
+  coverage or mutant run was made at 8 lanes.
 * No metastability is injected in the crossings. Each synchroniser simulates
-  as two ideal flops, and ``hclk`` keeps one fixed offset against ``clk``, so
-  the extra cycle that a late sample can add is never exercised.
+  as two ideal flops. The drifting fabric period moves the sampling edge
+  through every alignment, but a late sample that resolves one cycle later is
+  never modelled.
+* No run holds ``res_ready`` low long enough to be sure of filling the result
+  queue of eight CUs. The stall runs hold it low at random in 10 to 69% of the
+  cycles, and whether the queue ever filled was not measured.
 * The handover run compares result edges between trials that each start from a
   core reset, so it relies on identical result timing after every core reset.
-* The hold slack of +3.5 ps at the FF corner and the static drop of 1.50% on
-  VDD against 2% leave little margin (whole sign-off of commit 4b3921b).
+* The hold slack is +9.0 ps at FF and the static drop 1.50% on VDD against 2%
+  (sign-off of commit a6bf874). The margins by path class and the cause of
+  the drop are given in run record "Margins by path class".
 * Timing through the SRAM macros rests on their typical-only views, derated by
   10%, so those paths and the figures that rest on them are estimates.

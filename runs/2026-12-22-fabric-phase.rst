@@ -43,9 +43,10 @@ Run                         ``hclk``  clk cycles  hclk cycles  Alignments  Resul
 ``+test=handover``          2.053 ns       2,321        1,131       1,000  pass
 ==========================  ========  ==========  ===========  ==========  =======
 
-The new CU_COUNT checks were seen to fail once, on a copy of the RTL whose
-snapshot loaded the count plus one: the register run then failed on the reset
-value, after a write, and on the first read during traffic.
+The new CU_COUNT checks were seen to fail once, in a run of the register test
+by hand at commit 83beea8 on a copy of the RTL whose snapshot loaded the count
+plus one. The run failed on the reset value, after a write, and on the first
+read during traffic. Its log was not kept.
 
 A bench change is a test change, so the testbench, coverage, mutants and
 gate-level simulation were run again by the whole sign-off of the layout with

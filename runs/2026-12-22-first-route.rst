@@ -8,6 +8,8 @@ First routed layout of the SGPM
 Design
 ======
 
+The sources of this run are those of commit 0f861dd, which added this record.
+
 The clock tree, global and detailed routing, fill and stream-out stages were
 added after detailed placement and run from a clean floorplan with
 ``make final gds views``. Every stage ran in about 20 seconds on 8 threads.

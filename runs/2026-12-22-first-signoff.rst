@@ -8,6 +8,8 @@ First whole sign-off run
 Design
 ======
 
+The sources of this run are those of commit 50b3e49, which added this record.
+
 The whole sign-off command ran once on the first routed layout (run
 route-first in ``runs.csv``), in both modes at the SS, TT and FF corners::
 
@@ -37,7 +39,8 @@ The failing lines of the report are quoted below::
   the flow did not see because it repaired on estimated wires. An ECO on the
   routed database is the fix.
 - Static drop: the check runs at the typical corner (0.7 V) with the
-  workload's power of 77.5 mW, 61.7 mW of it in the macros. The drop peaks
+  workload's power of 77.5 mW, 61.7 mW of it in the macros (their Liberty power
+  at the workload's activity and the stated 28 mW on top). The drop peaks
   beside the neighbour-store regfiles in the north-west (x 58 to 78 um,
   y 145 to 182 um), while the centre stays under 4 mV and the outer macro
   columns reach 11 mV. The grid around the regfiles is strengthened next.

@@ -8,6 +8,8 @@ First synthesis of the SGPM
 Design
 ======
 
+The sources of this run are those of commit bc938e4, which added this record.
+
 The first synthesis took the complete RTL of the block (top ``sgpm``, 27
 files) at the slow corner (SS), with the functional constraints, the LVT, RVT
 and SLVT cells of the kit and the two memory macros as black boxes with

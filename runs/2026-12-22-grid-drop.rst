@@ -8,6 +8,8 @@ Static drop of the SGPM power grid
 Design
 ======
 
+The sources of this run are those of commit 8db97a4, which added this record.
+
 The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps
 at 10.8 um outside the two M7 bands, and an M8 and M9 mesh with the supply
 pins on M9. The outer RAMs under the bands are fed on M6 from the first M7
@@ -113,15 +115,16 @@ the buffer, so the rail stub east of the regfile is now the larger part.
 Open points
 ===========
 
-- VDD meets the 1.5% aim with no margin. The rows between the regfile halo and
+- VDD is at 1.50% against the 2% limit. The rows between the regfile halo and
   x = 72.6 um still have no M5 strap. A short M5 pair near x = 70 um over the
   top rows, or a narrower east halo of the regfile grid, would remove most of
   the remaining 5.5 mV. Both add M2 to M5 via stacks near the regfile pins,
   which the router would have to pass, and neither was tried.
-- The pending entry for ``sgpm:ir:drop/VDD`` must be removed when this grid
-  is taken into the default layout.
-- The stage that rebuilds the grid does not see a change to the grid's own
-  settings file, because that file is not among its inputs in the Makefile.
+- The pending entry for ``sgpm:ir:drop/VDD`` was removed when this grid was
+  taken into the default layout.
+- The stage that rebuilds the grid did not see a change to the grid's own
+  settings file until ``flow/pdn_settings.tcl`` was added to its inputs in the
+  Makefile.
 - The trial was not checked for timing at sign-off, DRC, LVS or the
   equivalence of its netlist. Only the power and drop checks were run.
 - The sign-off power rests on activity from a run without cell delays and on

@@ -34,7 +34,8 @@ Result
     bench at LANES=8: 0 of 10 runs failed
 
 The figures of both widths are compared in the following table. The 16-lane
-figures come from the sign-off bench and synthesis of the same commit.
+figures come from the sign-off bench and synthesis of the same commit. The
+cell counts leave out the ten macros.
 
 =============================  =========  =========
 Figure                         16 lanes   8 lanes
@@ -42,7 +43,7 @@ Figure                         16 lanes   8 lanes
 Runs passed                    10 of 10   10 of 10
 Cycles per CTU (workload)      8,642      13,650
 LATENCY                        16         17
-Synthesized cells              37,818     36,295
+Standard cells, synthesized    37,818     36,295
 Synthesized registers          12,262     12,016
 =============================  =========  =========
 

@@ -8,6 +8,8 @@ Route closure of the SGPM
 Design
 ======
 
+The sources of this run are those of commit 8db97a4, which added this record.
+
 The first routed layout (run ``route-first``) left 369 router markers at the
 regfile pins, 44 overflowing gcell edges, macro clock taps five levels above
 the register leaves, 105 ports without a buffer and a hold miss of 3.5 ps at

@@ -8,6 +8,8 @@ Trial placement and lane count
 Design
 ======
 
+The sources of this run are those of commit 7ec16f2, which added this record.
+
 The first netlist of the complete RTL at 16 lanes (37,777 cells with the ten
 macros, 12,262 registers) was taken through the floorplan, the power grid, the
 scan swap, global placement, scan stitching and detailed placement with
