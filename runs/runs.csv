@@ -1,16 +1,19 @@
-date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2
-2026-12-22,place-baseline,detail_place,-3.9,-3.9,-7.6,,,7381.7
-2026-12-22,cts-free-test-mode,cts,-433.3,-5823.9,1.3,,,
-2026-12-22,cts-macro-buffers,cts,21.1,0.0,5.7,,,
-2026-12-22,grt-adjust-0.25,global_route,13.3,0.0,5.1,32,,
-2026-12-22,route-first,finish,46.0,0.0,-44.0,44,369,8017.2
-2026-12-22,rf-pin-strip,detail_route,,,,,6,
-2026-12-22,grt-m6-full,global_route,,,,0,,
-2026-12-22,route-eco-pad,finish,13.9,0.0,21.0,1,4,8184.6
-2026-12-22,route-m6-eco-pad,finish,52.8,0.0,21.8,0,4,8187.0
-2026-12-22,route-eco-missed,finish,52.8,0.0,18.1,0,4,8060.5
-2026-12-22,ram-joint-track-gap,detail_route,,,,1,4,
-2026-12-22,route-split-stack,finish,17.3,0.0,14.0,0,0,8046.0
-2026-12-22,route-closure,finish,17.4,0.0,19.0,0,0,8011.9
-2026-12-22,grid-drop,finish,17.4,0.0,19.0,0,0,8011.9
-2026-12-22,signoff-pass,finish,31.6,0.0,3.5,0,0,8053.4
+date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
+2026-12-22,place-baseline,detail_place,-3.9,-3.9,-7.6,,,7381.7,
+2026-12-22,cts-free-test-mode,cts,-433.3,-5823.9,1.3,,,,
+2026-12-22,cts-macro-buffers,cts,21.1,0.0,5.7,,,,
+2026-12-22,grt-adjust-0.25,global_route,13.3,0.0,5.1,32,,,
+2026-12-22,route-first,finish,46.0,0.0,-44.0,44,369,8017.2,
+2026-12-22,rf-pin-strip,detail_route,,,,,6,,
+2026-12-22,grt-m6-full,global_route,,,,0,,,
+2026-12-22,route-eco-pad,finish,13.9,0.0,21.0,1,4,8184.6,
+2026-12-22,route-m6-eco-pad,finish,52.8,0.0,21.8,0,4,8187.0,
+2026-12-22,route-eco-missed,finish,52.8,0.0,18.1,0,4,8060.5,
+2026-12-22,ram-joint-track-gap,detail_route,,,,1,4,,
+2026-12-22,route-split-stack,finish,17.3,0.0,14.0,0,0,8046.0,
+2026-12-22,route-closure,finish,17.4,0.0,19.0,0,0,8011.9,
+2026-12-22,grid-drop,finish,17.4,0.0,19.0,0,0,8011.9,
+2026-12-22,signoff-pass,finish,31.6,0.0,3.5,0,0,8053.4,4b3921b
+2026-12-22,hold-target-10,finish,17.6,0.0,7.7,0,0,8134.5,b0c6427
+2026-12-22,signoff-hold-target-10,signoff,33.4,0.0,9.0,0,0,8176.0,b0c6427
+2026-12-22,head-signoff,signoff,33.4,0.0,9.0,0,0,8176.0,a6bf874
