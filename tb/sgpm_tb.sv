@@ -17,6 +17,7 @@ module sgpm_tb;
   localparam int  META_MAX  = 64;
   localparam int  MAX_FAILS = 8;
   localparam int  SNAPSHOT_READS = 200;
+  localparam int  CROSSING_ROUNDS = 8;
 
   localparam real HCLK_PERIOD = 2.0;
   localparam real HCLK_PHASE  = 0.37;
@@ -1073,6 +1074,53 @@ module sgpm_tb;
   endtask
 
   // ==========================================================================
+  // Crossing rounds
+  // ==========================================================================
+
+  // The runs with a drifting fabric period end with these rounds. Each round
+  // clears and sets ENABLE, halts the command port with a lone candidate
+  // beat and runs CU 0 again from a core reset, so that ENABLE and every
+  // STATUS level cross at least twice a round. Without them ENABLE crosses
+  // once in most runs and HALTED never.
+  task automatic halt_command_port();
+    logic [31:0] value;
+    int waited = 0;
+    stop_sources();
+    cmd_pos = cu_cmd(0) + 1;
+    cmd_end = cmd_pos + 1;
+    nbr_pos = nbr_end;
+    org_cu = org_cu_end;
+    if (cmd_mem[cmd_pos][63:62] == 2'b01) fail("no candidate beat after the first header");
+    sources_on = 1'b1;
+    while (cmd_pos < cmd_end && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    stop_sources();
+    if (cmd_pos < cmd_end) fail("lone candidate beat not taken");
+    poll_reg(REG_STATUS, 32'h8, 32'h8, 20, "STATUS.HALTED after a lone candidate beat");
+    poll_reg(REG_ERROR, 32'h1, 32'h1, 20, "ERROR.SEQUENCE after a lone candidate beat");
+    ahb_write_read(REG_ERROR, SIZE_WORD, 32'h1, value);
+    if (value[0] !== 1'b0) fail($sformatf("ERROR reads %h after clearing SEQUENCE", value));
+  endtask
+
+  task automatic run_crossing_rounds();
+    for (int round = 0; round < CROSSING_ROUNDS; round++) begin
+      check_ctrl_write(REG_CTRL, SIZE_WORD, 32'h0, 0, $sformatf("clear in crossing round %0d", round));
+      poll_reg(REG_STATUS, 32'h0, 32'h1, 20, $sformatf("STATUS.ENABLED in crossing round %0d", round));
+      enable_engine();
+      halt_command_port();
+      core_reset(0, 1, 30);
+      wait_results(restart_results + expected_in(0, 1), 20000, $sformatf("crossing round %0d", round));
+      wait_clk(20);
+      if (res_cu != 1) fail($sformatf("crossing round %0d ended at CU %0d", round, res_cu));
+      poll_reg(REG_CU_COUNT, expected_in(0, 1), 32'hFFFF_FFFF, 20, $sformatf("CU_COUNT in crossing round %0d", round));
+      poll_reg(REG_STATUS, 32'h1, 32'hF, 20, $sformatf("STATUS after crossing round %0d", round));
+    end
+    $display("crossing rounds: %0d", CROSSING_ROUNDS);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1110,6 +1158,7 @@ module sgpm_tb;
       "handover":     run_handover();
       default:        fail({"unknown test ", test_name});
     endcase
+    if ($test$plusargs("hclk_ns=")) run_crossing_rounds();
     finish_run();
   end
 
