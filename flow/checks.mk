@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : scan flush, reset X and threshold share checks
+# checks.mk : scan flush, reset X, threshold share, synchroniser delay checks
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -70,3 +70,39 @@ vt-share: $(VT_DESIGN)
 
 vt-share-selftest:
 	$(call run_check,scripts/vt_share.py --selftest tests/cases/vt_share_slvt_heavy.v,vt_share_selftest)
+
+# ============================================================================
+# Late synchroniser resolution
+# ============================================================================
+
+# The crossing runs are the bench runs with a drifting fabric period. Each
+# runs with a delay model bound into every synchroniser, which lets a first
+# stage take a new value one cycle late at SYNC_DELAY_PERCENT of its changes.
+# The model reaches into the design, so the sign-off bench cannot carry it.
+SYNC_DELAY_DIR      = build/sync_delay
+SYNC_DELAY_SEED    ?= 1
+SYNC_DELAY_PERCENT ?= 50
+SYNC_DELAY_FILES    = $(BENCH_FILES) tb/meta/sgpm_sync_delay.sv
+SYNC_DELAY_COUNTS   = sed -n -e '/^sync delay: sgpm_tb/!d' -e 's/^sync delay: sgpm_tb\.dut\.[a-z_]*\.//' -e 's/^u_sync_//' \
+                        -e 's/^g_status\[0\]\.u_sync_status/enabled/' -e 's/^g_status\[1\]\.u_sync_status/busy/' \
+                        -e 's/^g_status\[2\]\.u_sync_status/core_reset/' -e 's/^g_status\[3\]\.u_sync_status/halted/' \
+                        -e 's/\.u_delay \([0-9]*\) of \([0-9]*\) .*/ \1\/\2/p'
+
+.PHONY: sync-delay
+
+sync-delay:
+	@rm -rf $(SYNC_DELAY_DIR) && mkdir -p $(SYNC_DELAY_DIR)
+	@$(PYTHON) -c 'import json; print("\n".join(a for a in json.load(open("design.json"))["bench"]["plusargs"] if "+hclk_ns=" in a))' \
+	  > $(SYNC_DELAY_DIR)/runs.txt
+	@echo "sync delay: seed $(SYNC_DELAY_SEED), $(SYNC_DELAY_PERCENT)% of changes one cycle late, delayed/changes by synchroniser"
+	@start=$$(date +%s); failed=0; run=0; while read -r args; do run=$$((run + 1)); log=$(SYNC_DELAY_DIR)/run$$run.log; \
+	  $(SIM_RUN) $(SYNC_DELAY_FILES) --top sgpm_tb --seed 1 $$args +sync_delay_seed=$(SYNC_DELAY_SEED) \
+	    +sync_delay_percent=$(SYNC_DELAY_PERCENT) > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log \
+	    && [ $$(grep -c '^sync delay: ' $$log) -eq 7 ]; then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s  %-34s  %s\n' "$$verdict" "$$args" "$$($(SYNC_DELAY_COUNTS) $$log | tr '\n' ' ')"; \
+	  [ $$verdict = PASS ] || grep -h -m 3 'BENCH FAIL' $$log | sed 's/^/      /'; \
+	done < $(SYNC_DELAY_DIR)/runs.txt; \
+	[ $$run -gt 0 ] || { echo "sync delay: FAIL, no crossing runs in design.json"; exit 1; }; \
+	if [ $$failed -eq 0 ]; then echo "sync delay: PASS, $$run runs in $$(( $$(date +%s) - start )) s"; \
+	else echo "sync delay: FAIL, $$failed of $$run runs failed"; exit 1; fi

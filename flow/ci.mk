@@ -9,7 +9,7 @@ CI_NETLIST    = $(CHECKS_DIR)/netlist/3_2_place_gp.v
 
 .PHONY: ci-sources ci-model ci-early ci-equiv
 
-ci: ci-sources ci-model ci-equiv ci-early checks-selftest
+ci: ci-sources ci-model ci-equiv ci-early checks-selftest sync-delay
 
 # ============================================================================
 # Sources
