@@ -74,7 +74,8 @@
       "+test=misaligned",
       "+test=edge",
       "+test=test_mode +hclk_ns=2.719",
-      "+test=handover +hclk_ns=2.053"
+      "+test=handover +hclk_ns=2.053",
+      "+test=result_full"
     ],
     "timescale": "1ns/1ps"
   },

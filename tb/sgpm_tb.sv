@@ -281,6 +281,112 @@ module sgpm_tb;
   endfunction
 
   // ==========================================================================
+  // Result queue occupancy, inferred at the ports
+  // ==========================================================================
+  // A CU holds a place in the result queue from its first prediction read
+  // until its result is taken. Every read pops one original beat. Once the
+  // original queue has filled (org_ready low after four beats taken), and as
+  // long as an original is offered whenever org_ready is high, it holds 3
+  // beats when org_ready is high and 4 when it is low. The reads issued are
+  // then the originals taken less 3 or 4, and a CU has had its first read
+  // once they pass its first original. A core reset empties the queue at the
+  // third edge that samples rst_n low (E+2).
+
+  bit     queue_watch       = 1'b0;
+  bit     queue_restart     = 1'b0;
+  bit     queue_steady      = 1'b0;
+  int     queue_first       = 0;
+  int     queue_org         = 0;
+  int     queue_reads       = 0;
+  int     queue_started     = 0;
+  int     queue_next_org    = 0;
+  int     queue_taken       = 0;
+  int     queue_used        = 0;
+  longint queue_full_cycles = 0;
+  longint queue_full_edge   = 0;
+  longint cmd_take_edge     = 0;
+  longint nbr_take_edge     = 0;
+  longint org_take_edge     = 0;
+  longint org_resume_edge   = 0;
+  int     reset_edges       = 0;
+  bit     cmd_ready_seen    = 1'b0;
+  bit     nbr_ready_seen    = 1'b0;
+  bit     org_ready_seen    = 1'b0;
+  bit     res_valid_seen    = 1'b0;
+
+  // Outputs are taken at the falling edge, so a netlist cannot race the count
+  always @(negedge clk) begin
+    cmd_ready_seen <= cmd_ready;
+    nbr_ready_seen <= nbr_ready;
+    org_ready_seen <= org_ready;
+    res_valid_seen <= res_valid;
+  end
+
+  always @(posedge clk) begin
+    int reads;
+    int index;
+    if (queue_restart) begin
+      queue_restart  = 1'b0;
+      queue_steady   = 1'b0;
+      queue_org      = 0;
+      queue_reads    = 0;
+      queue_started  = 0;
+      queue_next_org = 0;
+      queue_taken    = 0;
+      queue_used     = 0;
+    end
+    if (queue_watch) begin
+      if (reset_edges >= 3) queue_steady = 1'b0;
+      if (!queue_steady && !org_ready_seen && org_valid && queue_org >= 4 && reset_edges == 0)
+        queue_steady = 1'b1;
+      if (queue_steady) begin
+        reads = queue_org - (org_ready_seen ? 3 : 4);
+        if (reads < queue_reads) fail($sformatf("inferred reads fell from %0d to %0d", queue_reads, reads));
+        queue_reads = reads;
+        index = queue_first + queue_started;
+        while (index < n_cu && queue_next_org < queue_reads) begin
+          queue_next_org += cu_words(index) * cu_ncand(index);
+          queue_started++;
+          index++;
+        end
+        queue_used = queue_started - queue_taken;
+        if (queue_used > 8 || queue_used < 0)
+          fail($sformatf("inferred result queue holds %0d CUs", queue_used));
+        if (queue_used == 8) begin
+          if (queue_full_edge == 0) queue_full_edge = cycle;
+          queue_full_cycles++;
+        end
+      end
+      if (org_valid && org_ready_seen) begin
+        queue_org++;
+        org_take_edge = cycle + 1;
+        if (org_resume_edge < 0) org_resume_edge = cycle + 1;
+      end
+      if (cmd_valid && cmd_ready_seen) cmd_take_edge = cycle + 1;
+      if (nbr_valid && nbr_ready_seen) nbr_take_edge = cycle + 1;
+      if (res_valid_seen && res_ready) queue_taken++;
+      if (org_ready_seen && !org_valid) queue_steady = 1'b0;
+    end
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+  end
+
+  // Ports while the streams are stopped
+  bit          stop_check     = 1'b0;
+  bit          nbr_stop_check = 1'b0;
+  logic [63:0] held_result    = '0;
+
+  always @(negedge clk) begin
+    if (stop_check) begin
+      if (cmd_ready || org_ready || (nbr_stop_check && nbr_ready))
+        fail($sformatf("ready high with the result queue full (cmd %b nbr %b org %b)",
+                       cmd_ready, nbr_ready, org_ready));
+      if (res_valid !== 1'b1 || res_data !== held_result)
+        fail($sformatf("held result changed: res_valid %b res_data %h, expected %h",
+                       res_valid, res_data, held_result));
+    end
+  end
+
+  // ==========================================================================
   // Sources and result checker (clk domain)
   // ==========================================================================
   // Every clk-domain signal is driven and sampled at the falling edge, so the
@@ -322,6 +428,7 @@ module sgpm_tb;
 
   bit  header_block    = 1'b0;
   bit  cmd_quiet_check = 1'b0;
+  bit  res_hold        = 1'b0;
 
   always @(negedge clk) begin
     if (cmd_fire) begin
@@ -385,7 +492,7 @@ module sgpm_tb;
   end
 
   always @(negedge clk) begin
-    res_ready = !chance(res_stall);
+    res_ready = !chance(res_stall) && !res_hold;
     if (bench_live && res_valid && res_ready) check_result(res_data);
   end
 
@@ -437,6 +544,8 @@ module sgpm_tb;
     org_limit = org_beats(first, last);
     res_cu = first;
     res_cu_end = last;
+    queue_first = first;
+    queue_restart = 1'b1;
     sources_on = 1'b1;
   endtask
 
@@ -1072,6 +1181,163 @@ module sgpm_tb;
     check_latency("after the hand-over sweep");
   endtask
 
+  // Holds res_ready low from the next result on until every input stream has
+  // stopped, then hold cycles longer with the registers read.
+  longint hold_full_start = 0;
+  int     hold_first      = 0;
+  int     hold_taken      = 0;
+  int     hold_count      = 0;
+
+  task automatic hold_results(int hold, string what);
+    int     held;
+    int     cmd_stop;
+    int     org_stop;
+    int     nbr_stop;
+    int     waited;
+    res_hold = 1'b1;
+    held = res_cu;
+    hold_first = held;
+    hold_taken = results;
+    hold_full_start = queue_full_cycles;
+    queue_full_edge = 0;
+
+    // CUs held .. held+7 fill the queue, and issue stops before the first
+    // word of CU held+8, whose first four originals fill the original queue.
+    // CU held+9 waits in the second issue slot, held+10 in the window buffer,
+    // held+11 in the reference unit and held+12 in the descriptor queue, so
+    // two beats of CU held+13 fill the input buffer. The neighbour store
+    // takes 131 beats past those of CU held+11.
+    if (held + 14 > n_cu) begin
+      fail($sformatf("hold %s from CU %0d leaves too few CUs", what, held));
+      return;
+    end
+    cmd_stop = cu_cmd(held + 13) + 2;
+    org_stop = org_beats(queue_first, held + 8) + 4;
+    nbr_stop = cu_nbr(held + 12) + 131;
+    nbr_stop_check = nbr_stop < nbr_end;
+    if (!nbr_stop_check) nbr_stop = nbr_end;
+
+    waited = 0;
+    while (!(cmd_pos == cmd_stop && org_sent == org_stop && nbr_pos == nbr_stop) &&
+           cmd_pos <= cmd_stop && org_sent <= org_stop && nbr_pos <= nbr_stop && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_clk(4);
+    if (cmd_pos != cmd_stop || org_sent != org_stop || nbr_pos != nbr_stop) begin
+      fail($sformatf("hold %s: streams at command %0d/%0d, original %0d/%0d, neighbour %0d/%0d after %0d cycles",
+                     what, cmd_pos, cmd_stop, org_sent, org_stop, nbr_pos, nbr_stop, waited));
+      return;
+    end
+    if (!queue_steady || queue_used != 8 || queue_reads != org_stop - 4)
+      fail($sformatf("hold %s: inferred %0d CUs in the queue after %0d reads (steady %b), expected 8 after %0d",
+                     what, queue_used, queue_reads, queue_steady, org_stop - 4));
+    $display("hold %s from CU %0d: full after edge %0d, last transfers at edges %0d (original %0d), %0d (command %0d), %0d (neighbour %0d)",
+             what, held, queue_full_edge, org_take_edge, org_stop, cmd_take_edge, cmd_stop,
+             nbr_take_edge, nbr_stop);
+
+    held_result = cu_result(held);
+    stop_check = 1'b1;
+    fork
+      wait_clk(hold);
+      begin
+        poll_reg(REG_STATUS, 32'h3, 32'hF, 20, {"STATUS while full, ", what});
+        poll_reg(REG_CU_COUNT, results - restart_results, 32'hFFFF_FFFF, 20, {"CU_COUNT while full, ", what});
+        check_latency({"while full, ", what});
+        expect_reg(REG_ERROR, 32'h0, 32'hFFFF_FFFF, {"ERROR while full, ", what});
+      end
+    join
+    stop_check = 1'b0;
+    if (cmd_pos != cmd_stop || org_sent != org_stop || nbr_pos != nbr_stop || queue_used != 8 || !queue_steady)
+      fail($sformatf("hold %s: streams moved or queue left full (command %0d, original %0d, neighbour %0d, %0d CUs)",
+                     what, cmd_pos, org_sent, nbr_pos, queue_used));
+  endtask
+
+  // The first result taken frees a credit, and the first read of the waiting
+  // CU pops an original, which the port takes two edges after the result.
+  task automatic release_results(string what);
+    int waited;
+    org_resume_edge = -1;
+    res_hold = 1'b0;
+    waited = 0;
+    while ((results == hold_taken || org_resume_edge < 0) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_clk(2);
+    if (res_cu <= hold_first || org_resume_edge < 0) begin
+      fail($sformatf("hold %s: no result or no original within 100 cycles of the release", what));
+      return;
+    end
+    if (org_resume_edge != result_cycle[hold_first] + 2)
+      fail($sformatf("hold %s: first original after the release at edge %0d, result at edge %0d",
+                     what, org_resume_edge, result_cycle[hold_first]));
+    $display("hold %s: result at edge %0d, original at edge %0d", what, result_cycle[hold_first], org_resume_edge);
+    count_full(what);
+  endtask
+
+  task automatic count_full(string what);
+    longint full;
+    full = queue_full_cycles - hold_full_start;
+    hold_count++;
+    if (full == 0) fail($sformatf("hold %s: result queue never full", what));
+    $display("hold %s: queue full for %0d cycles", what, full);
+  endtask
+
+  task automatic run_result_full();
+    int base;
+    load_case("workload");
+    set_stalls(0, 0, 0, 0);
+    enable_engine();
+    queue_watch = 1'b1;
+
+    // from idle, inside the stream, and with a core reset while full
+    res_hold = 1'b1;
+    start_sources(0, n_cu);
+    hold_results(2000, "from idle");
+    release_results("from idle");
+    wait_results(54, 50000, "before the second hold");
+    hold_results(2000, "inside the stream");
+    release_results("inside the stream");
+    wait_results(119, 50000, "before the core reset");
+    hold_results(2000, "before the core reset");
+    core_reset(-1, n_cu, 40);
+    count_full("before the core reset");
+    if (restart_cu != 119) fail($sformatf("restart at CU %0d, expected 119", restart_cu));
+    hold_results(2000, "after the core reset");
+    release_results("after the core reset");
+    wait_results(restart_results + expected_in(restart_cu, n_cu), 100000, "after the core reset");
+    wait_clk(20);
+    if (res_cu != n_cu || results != restart_results + expected_in(restart_cu, n_cu))
+      fail($sformatf("stream ended at CU %0d of %0d with %0d results since the reset", res_cu, n_cu,
+                     results - restart_results));
+    poll_reg(REG_CU_COUNT, n_cu - restart_cu, 32'hFFFF_FFFF, 20, "CU_COUNT since the core reset");
+    check_latency("after the workload");
+    expect_reg(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the core reset");
+    poll_reg(REG_STATUS, 32'h1, 32'hF, 20, "STATUS after the workload");
+
+    // CU 28 of the edge case has a mode error. Its header waits in the input
+    // buffer with its only candidate beat, so ERROR stays 0 until the release.
+    stop_sources();
+    load_case("edge");
+    base = results;
+    start_sources(8, n_cu);
+    wait_results(base + 7, 50000, "before the hold in the edge case");
+    hold_results(2000, "with a whole CU in the input buffer");
+    release_results("with a whole CU in the input buffer");
+    wait_results(base + expected_in(8, n_cu), 100000, "edge case");
+    wait_clk(20);
+    if (res_cu != n_cu || results != base + expected_in(8, n_cu))
+      fail($sformatf("edge case ended at CU %0d of %0d with %0d results", res_cu, n_cu, results - base));
+    poll_reg(REG_CU_COUNT, results - restart_results, 32'hFFFF_FFFF, 20, "CU_COUNT at the end");
+    poll_reg(REG_ERROR, expected_errors, 32'hFFFF_FFFF, 20, "ERROR at the end");
+    check_latency("at the end");
+    poll_reg(REG_STATUS, 32'h1, 32'hF, 20, "STATUS at the end");
+
+    $display("result_full: queue full for %0d cycles over %0d holds", queue_full_cycles, hold_count);
+    if (hold_count != 5 || queue_full_cycles == 0) fail("result queue not filled in every hold");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1108,6 +1374,7 @@ module sgpm_tb;
       "edge":         run_edge();
       "test_mode":    run_test_mode();
       "handover":     run_handover();
+      "result_full":  run_result_full();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
