@@ -19,7 +19,7 @@ ECO_START    = $(LAYOUT_DIR)/6_final
 ECO_MODES    = func shift
 ECO_CORNERS  = slow fast
 
-.PHONY: eco eco-src eco-links eco-links-after eco-layout eco-checks eco-signoff ci-eco-early
+.PHONY: eco eco-src eco-links eco-links-after eco-layout eco-checks eco-frozen eco-signoff ci-eco-early
 
 ifndef ECO_SUBMAKE
 
@@ -112,9 +112,23 @@ eco-links-after: $(ECO_LINKS_AFTER)
 # ============================================================================
 
 # The chains are those of 1.0, since the ECO only adds delay cells in them
-eco-checks: eco-layout
+eco-checks: eco-layout eco-frozen sync-delay
 	$(MAKE) --no-print-directory checks LAYOUT_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_DIR)/checks \
 	  CHECK_DB=$(ECO_LAYOUT)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.rpt
+
+# With no link under the target the ECO adds no cell, and its layout must
+# equal 1.0's. The sign-off's own frozen check refuses a start that equals
+# the final layout, so this comparison stands in for it.
+eco-frozen: $(ECO_LAYOUT)/5_3_eco.odb
+	$(ECO_MAKE) $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v
+	@for view in def v; do \
+	  if cmp -s $(ECO_START).$$view $(ECO_LAYOUT)/6_final.$$view; then \
+	    echo "eco frozen: 6_final.$$view of the ECO equals that of 1.0"; \
+	  else \
+	    echo "eco frozen: FAIL, 6_final.$$view of the ECO differs from that of 1.0"; exit 1; \
+	  fi; \
+	done
+	@echo "eco frozen: PASS, cells added 0, removed 0, resized 0, moved 0, nets rerouted 0"
 
 ECO_SIGNOFF_CONFIG = signoff/sgpm_eco.toml
 

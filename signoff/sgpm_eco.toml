@@ -201,3 +201,19 @@ patch   = "tests/faults/eco_link_hold_hidden.patch"
 command = "make -o build/layout/6_final.odb eco-layout"
 says    = "has no hold check"
 needs   = ["build/layout/6_final.odb", "build/layout/6_final.slow.spef", "build/layout/6_final.fast.spef"]
+
+# An ECO that pads links the release does not need changes the layout
+[[fault]]
+name    = "eco_pads_links"
+patch   = "tests/faults/eco_pads_links.patch"
+command = "make -o build/layout/6_final.odb eco-frozen"
+says    = "differs from that of 1.0"
+needs   = ["build/layout/6_final.odb", "build/layout/6_final.slow.spef", "build/layout/6_final.fast.spef",
+           "build/layout/6_final.def", "build/layout/6_final.v"]
+
+# A snapshot acknowledge that only a punctual synchroniser can catch
+[[fault]]
+name    = "snap_ack_pulse"
+patch   = "tests/faults/snap_ack_pulse.patch"
+command = "make sync-delay"
+says    = "sync delay: FAIL"
