@@ -111,10 +111,12 @@ eco-links-after: $(ECO_LINKS_AFTER)
 # Checks and sign-off of the ECO
 # ============================================================================
 
-# The chains are those of 1.0, since the ECO only adds delay cells in them
+# The chains are those of 1.0, since the ECO only adds delay cells in them.
+# The final layout is taken as built, or the sub-make would run the flow again
+# in the ECO's folder.
 eco-checks: eco-layout eco-frozen sync-delay
-	$(MAKE) --no-print-directory checks LAYOUT_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_DIR)/checks \
-	  CHECK_DB=$(ECO_LAYOUT)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.rpt
+	$(MAKE) --no-print-directory checks ECO_SUBMAKE=1 -o $(ECO_LAYOUT)/6_final.odb LAYOUT_DIR=$(ECO_LAYOUT) \
+	  CHECKS_DIR=$(ECO_DIR)/checks CHECK_DB=$(ECO_LAYOUT)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/scan_chains.rpt
 
 # With no link under the target the ECO adds no cell, and its layout must
 # equal 1.0's. The sign-off's own frozen check refuses a start that equals

@@ -14,3 +14,18 @@ sgpm,setup_slack_ns,0.031595
 sgpm,synth_cells,37818
 sgpm,timed_endpoints,52339
 sgpm,wire_length_um,425500
+sgpm_eco,bench_ctu_cycles,8642
+sgpm_eco,bench_latency_max,16
+sgpm_eco,cell_area_um2,8176
+sgpm_eco,core_area_um2,44226.2
+sgpm_eco,die_area_um2,46088.7
+sgpm_eco,excepted_endpoints,716
+sgpm_eco,exceptions,12
+sgpm_eco,hold_slack_ns,0.009047
+sgpm_eco,max_delays_ns,1
+sgpm_eco,period_ns,1
+sgpm_eco,power_mw,77.4295
+sgpm_eco,setup_slack_ns,0.033421
+sgpm_eco,synth_cells,37818
+sgpm_eco,timed_endpoints,52339
+sgpm_eco,wire_length_um,426469
