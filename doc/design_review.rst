@@ -120,7 +120,8 @@ Later findings
 
 The design as built was examined again after the first sign-off. The findings
 are given in the following table. Items R10 to R12 concern the margins of the
-signed-off layout and the reach of the testbench.
+signed-off layout and the reach of the testbench, and items R13 to R15 the
+constraints and the testbench of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -174,6 +175,40 @@ signed-off layout and the reach of the testbench.
        with 13,650 cycles per CTU, LATENCY 17 and 36,295 cells.
      - Run record "Bench and synthesis at 8 lanes". The mutant of the
        time-stamp increment that only 8 lanes would show stays listed.
+   * - R13
+     - Hold unchecked on seven same-clock scan links. The synchroniser
+       exception of release 1.0 named the first stages as cells, so it also
+       covered each stage's scan input, which the previous flop of its own
+       chain drives on the same clock. Hold on those links was neither
+       repaired nor checked, and the 1 ns bound replaced the shift period.
+     - serious
+     - Release 1.1 narrows both exceptions to the other clock into each first
+       stage's data pin, by a constraint patch on the 1.0 layout. Timed
+       again, every link holds at least +15.3 ps at FF against the 10 ps
+       target, so the ECO adds no cell and the layout equals 1.0's.
+     - Run record "Scan links into the synchroniser first stages",
+       ``make eco-links`` and the sign-off of release 1.1.
+   * - R14
+     - No run filled the result queue, so the stop of the input streams with
+       ``res_ready`` held low rested on the design of the queue alone. No
+       failing case was found.
+     - minor
+     - ``+test=result_full`` holds ``res_ready`` low five times until the queue
+       is full and 2,000 cycles past it, asserts the stop point of each
+       stream, and repeats with a core reset while the queue is full. The
+       queue was full for 11,016 cycles.
+     - ``+test=result_full``. SGPM Search Engine Verification, section 4.3.
+   * - R15
+     - Each synchroniser simulated as two ideal flops, so logic that only
+       works when a crossing resolves on the first sampling edge would pass
+       every run. No failing case was found in the RTL.
+     - minor
+     - ``make sync-delay`` binds a delay model into every synchroniser, which
+       lets a first stage take half of its changes one cycle late, and runs
+       the five crossing runs with it. A snapshot acknowledge cut to a
+       three-cycle pulse passes the ordinary runs and fails these.
+     - ``make sync-delay`` in CI and in ``make signoff``, fault
+       ``snap_ack_pulse``. SGPM Search Engine Verification, section 4.4.
 
 Figures rechecked
 =================
@@ -187,7 +222,6 @@ capacity of the neighbour store (seven 32x32 CUs), the prediction window
 against the edges, the port budgets at the slow and fast corners, the macro read
 path (240 ps derated clock to output into a channel register), the early macro
 clock branch and the absence of deadlock with ``res_ready`` held low.
-Malformed command fields are run by ``+test=edge``. The stall runs hold
-``res_ready`` low at random, but no run is known to fill the result queue, so
-the deadlock case rests on the design of the queue (SGPM Search Engine
-Interface, section 9) and is not run to its limit.
+Malformed command fields are run by ``+test=edge``. The absence of deadlock
+with the result queue full is run to its limit by ``+test=result_full``
+(item R14).

@@ -65,6 +65,40 @@ The views cannot express the following:
 * the crossings between ``clk`` and ``hclk`` are inside the block and appear
   in no arc.
 
+Releases
+========
+
+Release 1.1 is an ECO on the final layout of release 1.0. Its only change is
+in the constraints. In 1.0 the bound and the hold false path at the
+synchronisers named the seven first stages as cells, so they also covered the
+scan input of each stage, which is driven from its own clock. Release 1.1
+applies them only to the data pin of each first stage from the other clock,
+so the scan links are timed for setup and hold in both modes like any other
+path (run record "Scan links into the synchroniser first stages"). Every link
+already held more than the 10 ps hold target, so no cell was added and the
+layout is that of 1.0.
+
+``make eco`` applies the patches in ``eco/`` to a copy of the constraints in
+``build/eco/src`` and writes the views of release 1.1 into ``build/eco/views``.
+The files of each release are given in the following table.
+
+====================================  =================================  ==============================
+File                                  Release 1.0                        Release 1.1
+====================================  =================================  ==============================
+GDS, final netlist, SPEF              ``build/layout``, ``build/views``  equal to 1.0, in ``build/eco``
+``sgpm.lef``                          ``views/sgpm.lef``                 the same file
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/``                         the same files
+Constraints                           ``constraints/``                   ``build/eco/src/constraints``
+``sgpm.sdc``                          ``build/views/sgpm.sdc``           ``build/eco/views/sgpm.sdc``
+====================================  =================================  ==============================
+
+An integrator who holds the 1.0 package needs only the new constraints. The
+synchroniser lines of ``sgpm.sdc`` change from ``-to`` the first-stage cells to
+``-from`` the other clock ``-to`` their ``D`` pins, four lines in place of two.
+Nothing else in the views changes, and no arc of the timing models moves. A
+top that reads the block's netlist and SPEF for flat timing must take the
+release 1.1 constraints, or the seven scan links stay untimed there too.
+
 Clocks
 ======
 

@@ -424,9 +424,14 @@ the following table.
    * - ``res_ready`` held low
      - Results wait in the result queue, which holds eight CUs. A CU takes its
        place at its first prediction read. When no place is left, issue stops
-       before the first word of the next CU, the pipeline after the issue point
-       drains, and the input streams fill and stall in turn. Nothing is lost,
-       and issue resumes when a result leaves.
+       before the first word of the ninth CU, the pipeline after the issue
+       point drains, and the input streams fill and stall in turn. Counted
+       from the first CU whose result waits, the ports have then taken the
+       command beats of 13 CUs and two beats of the 14th, the original beats
+       of eight CUs and four of the ninth, and the neighbour beats of 12 CUs
+       and 131 more. Nothing is lost. When a result is taken, issue resumes at
+       the next edge, and the next original beat is taken at the second edge
+       after the result.
    * - Core reset and fabric reset together
      - Each reset acts on its own domain and the order is free.
    * - Write to CTRL or ERROR whose data phase ends at an edge that samples

@@ -15,9 +15,9 @@ testbench drives these beats through the RTL, or through a gate-level netlist,
 and compares every result beat with the model's. The sign-off command runs the
 testbench, measures its line and branch coverage, counts the mutants it
 catches and repeats it on the synthesized and final netlists. The project's
-own checks cover scan, reset from an unknown state, the threshold voltage mix
-and the floorplan targets, and each of them is shown to fail on a broken
-input.
+own checks cover scan, reset from an unknown state, the threshold voltage mix,
+the floorplan targets and late resolution in the synchronisers, and each of
+them is shown to fail on a broken input.
 
 Reference model
 ===============
@@ -117,8 +117,12 @@ Every run checks the following:
 Runs
 ----
 
-The sign-off runs the testbench ten times, with the plusargs of the design
-description. The runs are given in the following table.
+The sign-off runs the testbench eleven times, with the plusargs of the design
+description. The five runs that set ``+hclk_ns`` end with eight crossing
+rounds. Each round clears and sets ENABLE, halts the command port with a lone
+candidate beat and checks HALTED, ERROR.SEQUENCE and its clear, and then runs
+CU 0 again from a core reset with the reset checks of ``+test=core_reset``,
+its result, CU_COUNT and STATUS. The runs are given in the following table.
 
 ======================================  ========================================================================
 Plusargs                                Checks
@@ -163,7 +167,83 @@ Plusargs                                Checks
                                         a delay. The delay at which CU 1 starts to wait for CU 0 is found, and
                                         the delays around it are swept. One cycle more of delay must delay each
                                         result by at most one cycle and never bring it earlier.
+``+test=result_full``                   ``res_ready`` held low five times, each for 2,000 cycles after the
+                                        streams stop: from idle, from CU 54 of the workload, from CU 119 with a
+                                        core reset while the queue is full, from CU 119 again after it, and
+                                        from CU 15 of the edge case. The stop point of each stream, readies low
+                                        and the head result held, STATUS, CU_COUNT, LATENCY and ERROR while
+                                        full, the first original two edges after the first result, and every
+                                        result in order.
 ======================================  ========================================================================
+
+Result queue at its limit
+-------------------------
+
+``+test=result_full`` infers the occupancy of the result queue from the ports.
+A CU holds a place from its first prediction read until its result is taken,
+and each read takes one original beat. Once the original queue has filled, and
+while an original is offered whenever ``org_ready`` is 1, that queue holds
+three beats with ``org_ready`` at 1 and four with it at 0. The reads issued are
+therefore the originals taken less three or four, and the queue is full when
+eight CUs have been read and not returned. A probe of the queue's own counter,
+used once in a scratch copy outside the project, agreed with this count in all
+33,699 cycles to which it applies. The run fails if any of the five holds
+never fills the queue.
+
+Counted from the first CU whose result is held (H), CUs H to H+7 fill the
+queue, issue stops before the first word of CU H+8, CUs H+9 to H+12 wait in the
+issue slot, the window buffer, the reference unit and the descriptor queue,
+and two beats of CU H+13 fill the command input buffer. The streams then stop
+at the points in the following table.
+
+=========  ==========================  ====================
+Stream     Beats taken from H          From idle (H = 0)
+=========  ==========================  ====================
+Command    13 CUs and 2 beats          41
+Original   8 CUs and 4 beats           260
+Neighbour  12 CUs and 131 beats        191
+=========  ==========================  ====================
+
+From idle the queue is full after edge 375, and the originals stop at edge
+407, the commands at 464 and the neighbours at 468. The queue was full for
+11,016 cycles over the five holds (2,099, 2,567, 2,088, 2,084 and 2,178). A
+core reset while the queue is full drops the eight waiting results, which
+CU_COUNT does not count, and the queue fills again to the same stop points
+after it. In the edge case the neighbour stream ends before the stop, so its
+stop is not checked there.
+
+Synchroniser delay runs
+-----------------------
+
+``make sync-delay`` runs the five crossing runs with a delay model bound into
+every ``sgpm_sync`` (``tb/meta/sgpm_sync_delay.sv``). At a rising edge at which
+a first stage would take a new value, the model holds its old value instead at
+``+sync_delay_percent`` of such edges (50 by default), drawn from a stream set
+by ``+sync_delay_seed``. The stage is forced at the edge and released at the
+falling edge, so it takes its input at the next edge and the second stage sees
+the old value for exactly one more cycle. Two late edges in a row are never
+drawn. The model compares both stages at every edge with a two-flop model of
+the same delays. A run fails if any of the seven synchronisers received no
+delay. The model reaches into the design, so the sign-off testbench cannot
+carry it, and the target runs in CI and in ``make signoff``.
+
+The delays at seed 1 are given in the following table, as delayed changes of
+all changes at each synchroniser.
+
+==============  ======  =======  =======  =======  =====  ==========  ======
+Run             ENABLE  Request  Ack      ENABLED  BUSY   CORE_RESET  HALTED
+==============  ======  =======  =======  =======  =====  ==========  ======
+core_reset      7/17    205/428  217/428  7/17     15/24  10/21       9/16
+fabric_reset    8/19    205/425  214/424  8/19     11/20  8/17        9/16
+registers       10/23   212/437  221/436  9/23     11/20  8/17        9/16
+test_mode       7/17    257/532  263/532  7/17     22/34  11/23       9/16
+handover        7/17    205/424  214/424  7/17     25/46  26/47       9/16
+==============  ======  =======  =======  =======  =====  ==========  ======
+
+The five runs take under 2 s. Outside the project's targets, every run also
+passed at 50% and 90% over seeds 1 to 40 and at 100% over seeds 1 to 10. At
+10% some runs drew no delay at the rarely changing synchronisers and failed on
+that count alone.
 
 Sign-off function checks
 ========================
@@ -176,7 +256,7 @@ following table.
 ================================  ==============  =====================================================
 Check                             Limit           Result
 ================================  ==============  =====================================================
-Testbench, RTL                    every run       10 of 10 runs pass
+Testbench, RTL                    every run       11 of 11 runs pass
 Cycles per CTU                    16,000          8,642 (``+test=workload``)
 LATENCY                           22              16 in every run
 Line coverage                     90%             99.3% (1,008 of 1,015 lines)
@@ -222,10 +302,15 @@ targets                outline, utilisation, macros, M7 bands,      bands free, 
                        pin edges, layers, taps and scan chains      edge, macros as planned
 =====================  ===========================================  ==============================  ==============================================
 
+The synchroniser delay runs (section 4.4) and the comparison of the ECO's
+layout with 1.0's (``make eco-frozen``) run with release 1.1. They have no
+self-test of their own beyond the faults below.
+
 Each check also has a fault planted by the sign-off command in a copy of the
 project, which must turn it from pass to fail. The faults are patches under
-``tests/faults``, each opening with the words "deliberate test bug". They are
-given in the following table, and all four were caught in the same run.
+``tests/faults``, each opening with the words "deliberate test bug". The first
+four belong to the configuration of release 1.0 and the last three to that of
+release 1.1. They are given in the following table.
 
 =======================  ==========================================================  =====================
 Check                    Fault                                                       Failure printed
@@ -238,6 +323,12 @@ Reset from X             the result valid flop of ``sgpm_select`` loses its core
                          reset in the RTL
 SLVT share               every RVT cell with an SLVT twin swapped to it in the       ``FAIL`` against 25%
                          netlist written for the checks (60.7% SLVT)
+Synchroniser delay       the snapshot acknowledge of ``sgpm_status_xfer`` cut to a    ``sync delay: FAIL``
+                         three-cycle pulse, which passes all eleven bench runs
+ECO link timing          an extra constraint patch in ``eco/`` hides the hold of     ``has no hold check``
+                         the scan inputs of the first stages again
+ECO layout equal to 1.0  the ECO pads every link to 20 ps instead of 10 ps           ``differs from that
+                                                                                     of 1.0``
 =======================  ==========================================================  =====================
 
 Known weaknesses
@@ -258,13 +349,13 @@ The points below are open after sign-off.
   4893f28 every run passed with LATENCY 17 and 13,650 cycles per CTU (run
   record "Bench and synthesis at 8 lanes"). No layout, gate-level simulation,
   coverage or mutant run was made at 8 lanes.
-* No metastability is injected in the crossings. Each synchroniser simulates
-  as two ideal flops. The drifting fabric period moves the sampling edge
-  through every alignment, but a late sample that resolves one cycle later is
-  never modelled.
-* No run holds ``res_ready`` low long enough to be sure of filling the result
-  queue of eight CUs. The stall runs hold it low at random in 10 to 69% of the
-  cycles, and whether the queue ever filled was not measured.
+* The synchroniser delay model is not metastability. It never gives an
+  unknown or a random value and delays a change by one cycle at most. ENABLE
+  and HALTED see only seven to ten delays in a run.
+* The occupancy of the result queue is inferred in ``+test=result_full``
+  alone, because the inference needs an unbroken original stream. The stall
+  runs do not measure it, and ``+test=result_full`` runs ``hclk`` at 2.0 ns and
+  16 lanes only.
 * The handover run compares result edges between trials that each start from a
   core reset, so it relies on identical result timing after every core reset.
 * The hold slack is +9.0 ps at FF and the static drop 1.50% on VDD against 2%
