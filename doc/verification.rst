@@ -249,9 +249,9 @@ Sign-off function checks
 ========================
 
 The sign-off command checks the function of the design in four steps. Their
-figures, all from the whole sign-off of commit a6bf874 from a clean checkout
-(run record "Sign-off of the head and release 1.0"), are given in the
-following table.
+figures, all from the whole sign-off of commit 3edbb1f from a clean checkout
+(run record "Sign-off of release 1.1"), are given in the following table. Both
+configurations ran the same testbench and gave the same figures.
 
 ================================  ==============  =====================================================
 Check                             Limit           Result
@@ -260,12 +260,12 @@ Testbench, RTL                    every run       11 of 11 runs pass
 Cycles per CTU                    16,000          8,642 (``+test=workload``)
 LATENCY                           22              16 in every run
 Line coverage                     90%             99.3% (1,008 of 1,015 lines)
-Branch coverage                   90%             97.8% (446 of 456 branches)
+Branch coverage                   90%             98.0% (447 of 456 branches)
 Mutants caught, all modules       26 of 30        93.3% (28 of 30)
 Mutants caught, control logic     14 of 20        100% (20 of 20)
-Gate-level simulation             every run       synthesized and final netlists, each of the ten
-                                                  runs from three random starting states and from
-                                                  all ones, 80 runs, all pass
+Gate-level simulation             every run       synthesized and final netlists, each of the
+                                                  eleven runs from three random starting states and
+                                                  from all ones, 88 runs, all pass
 ================================  ==============  =====================================================
 
 The lines and branches left uncovered lie mostly in case arms of the weight
@@ -282,7 +282,8 @@ Project checks
 The project's own checks run on the final layout before the sign-off command,
 and each has a self-test, run by ``make ci``, that must fail on a broken input.
 They are given in the following table, with their results on the final layout
-of commit a6bf874 (run record "Sign-off of the head and release 1.0").
+of commit 3edbb1f, the same for both releases (run record "Sign-off of
+release 1.1").
 
 =====================  ===========================================  ==============================  ==============================================
 Check                  Method                                       Result                          Self-test

@@ -109,12 +109,20 @@ extracted setup and hold of the whole block were unchanged (+17.6 ps and
 +22.7 ps at SS, +7.7 ps hold at FF, by the flow's own timing). That build is
 not part of the release.
 
+Sign-off figures
+================
+
+The sign-off of release 1.1 (commit 3edbb1f, run record "Sign-off of release
+1.1") timed the same links with its own extraction. Its endpoint lists
+(``timing/MODE/CORNER/sta.tsv``) give their hold from +15.0 ps
+(``u_regs.g_status[3]``) to +20.6 ps at FF and from +40.2 to +50.8 ps at SS in
+both modes, within 0.6 ps of the flow's figures above. Its exceptions check no
+longer notes any false path inside one clock, and the exceptions cover 716
+endpoints in 12 commands against 744 in 10 for 1.0.
+
 Not checked
 ===========
 
-The slacks above are the flow's own timing on the flow's extraction. The
-sign-off of release 1.1 times every endpoint with its own extraction, and its
-worst hold at FF is the +9.0 ps of 1.0 (run record "Sign-off of release 1.1").
 The sign-off's frozen check could not compare the two layouts, because it
-refuses a start equal to the final layout, so the byte comparison stands in
-for it.
+refuses a start equal to the final layout, so the byte comparison of
+``make eco-frozen`` stands in for it (``signoff/pending``).

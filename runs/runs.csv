@@ -17,3 +17,6 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-22,hold-target-10,finish,17.6,0.0,7.7,0,0,8134.5,b0c6427
 2026-12-22,signoff-hold-target-10,signoff,33.4,0.0,9.0,0,0,8176.0,b0c6427
 2026-12-22,head-signoff,signoff,33.4,0.0,9.0,0,0,8176.0,a6bf874
+2026-12-22,eco-repair-trial-20ps,eco,17.6,0.0,7.7,,0,8134.9,edc00f8
+2026-12-22,release-1.1-signoff,signoff,33.4,0.0,9.0,0,0,8176.0,3edbb1f
+2026-12-22,release-1.1-eco-signoff,signoff,33.4,0.0,9.0,0,0,8176.0,3edbb1f
