@@ -46,11 +46,12 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # ============================================================================
 
 LAYOUT_DIR     ?= build/layout
+FLOW_DIR       ?= flow
 LAYOUT_NETLIST ?= build/synth/sgpm.v
 LAYOUT_SDC     ?= constraints/sgpm_func.sdc
-SDC_FILES       = $(sort $(LAYOUT_SDC) $(wildcard constraints/*.sdc))
+SDC_FILES       = $(sort $(LAYOUT_SDC) $(wildcard $(dir $(LAYOUT_SDC))*.sdc))
 
-REPAIR_SDC      = flow/layout.sdc
+REPAIR_SDC      = $(FLOW_DIR)/layout.sdc
 
 export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LAYOUT_LIBS LAYOUT_LIBS_FAST LAYOUT_DIR LAYOUT_NETLIST \
   LAYOUT_SDC REPAIR_SDC
@@ -58,7 +59,7 @@ export PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS LAYOUT_LIBS LAYOUT_LIBS_FAST LAY
 STAMPS    = $(LAYOUT_DIR)/stamps
 REPORTS   = $(LAYOUT_DIR)/reports
 LOGS      = $(LAYOUT_DIR)/logs
-FLOW_BASE = flow/common.tcl flow/settings.tcl $(PNR_OPTIONS)
+FLOW_BASE = $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(PNR_OPTIONS)
 
 .PHONY: floorplan place cts route eco final gds views update-views signoff margins picture route-check ci ci-flow check-floorplan \
   check-floorplan-selftest layout-force
@@ -82,34 +83,34 @@ update_stamp = @mkdir -p $(@D); \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 run_stage = @mkdir -p $(LOGS) $(REPORTS); echo "layout: $(1)"; \
-  $(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+  $(PNR_RUN) $(FLOW_DIR)/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 
 # Plan
-$(STAMPS)/plan.sha256: $(LAYOUT_NETLIST) flow/floorplan_plan.py flow/layout_lib.py flow/settings.tcl \
+$(STAMPS)/plan.sha256: $(LAYOUT_NETLIST) $(FLOW_DIR)/floorplan_plan.py $(FLOW_DIR)/layout_lib.py $(FLOW_DIR)/settings.tcl \
   $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/floorplan_plan.tcl: $(STAMPS)/plan.sha256
 	@mkdir -p $(REPORTS)
-	$(PYTHON) flow/floorplan_plan.py --netlist $(LAYOUT_NETLIST) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	$(PYTHON) $(FLOW_DIR)/floorplan_plan.py --netlist $(LAYOUT_NETLIST) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	  --tcl $@ --json $(REPORTS)/floorplan_plan.json
 
 # Floorplan
-$(STAMPS)/floorplan.sha256: $(LAYOUT_DIR)/floorplan_plan.tcl $(LAYOUT_NETLIST) flow/floorplan.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/floorplan.sha256: $(LAYOUT_DIR)/floorplan_plan.tcl $(LAYOUT_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
 	$(call run_stage,floorplan)
 
 # Power grid
-$(STAMPS)/pdn.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/pdn.tcl flow/pdn_settings.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/pdn.sha256: $(LAYOUT_DIR)/1_floorplan.odb $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pdn_settings.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/2_pdn.odb: $(STAMPS)/pdn.sha256
 	$(call run_stage,pdn)
 
 # Static drop
-$(STAMPS)/ir_drop.sha256: $(LAYOUT_DIR)/2_pdn.odb flow/ir_drop.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
+$(STAMPS)/ir_drop.sha256: $(LAYOUT_DIR)/2_pdn.odb $(FLOW_DIR)/ir_drop.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
 	$(update_stamp)
 
 $(REPORTS)/ir_drop.rpt: $(STAMPS)/ir_drop.sha256
@@ -117,21 +118,21 @@ $(REPORTS)/ir_drop.rpt: $(STAMPS)/ir_drop.sha256
 	@cat $@
 
 # Scan swap
-$(STAMPS)/scan_swap.sha256: $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/scan_swap.sha256: $(LAYOUT_DIR)/2_pdn.odb $(FLOW_DIR)/scan_swap.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/3_1_scan_swap.odb: $(STAMPS)/scan_swap.sha256 | $(REPORTS)/ir_drop.rpt
 	$(call run_stage,scan_swap)
 
 # Global placement
-$(STAMPS)/global_place.sha256: $(LAYOUT_DIR)/3_1_scan_swap.odb flow/global_place.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
+$(STAMPS)/global_place.sha256: $(LAYOUT_DIR)/3_1_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/3_2_place_gp.odb: $(STAMPS)/global_place.sha256
 	$(call run_stage,global_place)
 
 # Checks for continuous integration
-$(STAMPS)/ci_checks.sha256: $(LAYOUT_DIR)/3_2_place_gp.odb flow/ci_checks.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
+$(STAMPS)/ci_checks.sha256: $(LAYOUT_DIR)/3_2_place_gp.odb $(FLOW_DIR)/ci_checks.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
 	$(update_stamp)
 
 $(REPORTS)/ci_checks.rpt: $(STAMPS)/ci_checks.sha256
@@ -139,21 +140,21 @@ $(REPORTS)/ci_checks.rpt: $(STAMPS)/ci_checks.sha256
 	@cat $@
 
 # Scan stitch
-$(STAMPS)/scan_stitch.sha256: $(LAYOUT_DIR)/3_2_place_gp.odb flow/scan_stitch.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/scan_stitch.sha256: $(LAYOUT_DIR)/3_2_place_gp.odb $(FLOW_DIR)/scan_stitch.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/3_3_scan_stitch.odb: $(STAMPS)/scan_stitch.sha256
 	$(call run_stage,scan_stitch)
 
 # Detailed placement
-$(STAMPS)/detail_place.sha256: $(LAYOUT_DIR)/3_3_scan_stitch.odb flow/detail_place.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
+$(STAMPS)/detail_place.sha256: $(LAYOUT_DIR)/3_3_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/3_4_place_dp.odb: $(STAMPS)/detail_place.sha256
 	$(call run_stage,detail_place)
 
 # Timing and area after placement
-$(STAMPS)/place_report.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb flow/place_report.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
+$(STAMPS)/place_report.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb $(FLOW_DIR)/place_report.tcl $(FLOW_BASE) $(SDC_FILES) layout-force
 	$(update_stamp)
 
 $(REPORTS)/place_summary.rpt: $(STAMPS)/place_report.sha256
@@ -161,17 +162,17 @@ $(REPORTS)/place_summary.rpt: $(STAMPS)/place_report.sha256
 	@cat $@
 
 # Picture
-$(STAMPS)/place_image.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb flow/place_image.tcl layout-force
+$(STAMPS)/place_image.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb $(FLOW_DIR)/place_image.tcl layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/place.png: $(STAMPS)/place_image.sha256
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/place_image.tcl > $(LOGS)/place_image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/place_image.tcl > $(LOGS)/place_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/place_image.log; exit 1; }
 
 # Clock trees, macro clock taps and repair at both corners
 REPAIR_BASE = $(FLOW_BASE) $(SDC_FILES) $(REPAIR_SDC)
 
-$(STAMPS)/cts.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb flow/cts.tcl $(REPAIR_BASE) layout-force
+$(STAMPS)/cts.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb $(FLOW_DIR)/cts.tcl $(REPAIR_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
@@ -180,18 +181,18 @@ $(LAYOUT_DIR)/4_cts.odb: $(STAMPS)/cts.sha256
 
 # Insertion delay and skew, one corner a session
 define clock_report
-$(STAMPS)/clock_$(1).$(2).sha256: $(LAYOUT_DIR)/$(1).odb flow/clock_report.tcl $(REPAIR_BASE) layout-force
+$(STAMPS)/clock_$(1).$(2).sha256: $(LAYOUT_DIR)/$(1).odb $(FLOW_DIR)/clock_report.tcl $(REPAIR_BASE) layout-force
 	$$(update_stamp)
 
 $(REPORTS)/clock_$(1).$(2).rpt: $(STAMPS)/clock_$(1).$(2).sha256 $(if $(filter 6_final,$(1)),$(REPORTS)/final_summary.$(2).rpt)
 	@mkdir -p $(LOGS); echo "layout: clock report $(1) $(2)"
-	CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=$(2) $$(PNR_RUN) flow/clock_report.tcl \
+	CLOCK_REPORT_STAGE=$(1) CLOCK_REPORT_CORNER=$(2) $$(PNR_RUN) $(FLOW_DIR)/clock_report.tcl \
 	  > $(LOGS)/clock_$(1).$(2).log 2>&1 || { tail -30 $(LOGS)/clock_$(1).$(2).log; exit 1; }
 endef
 $(foreach stage,4_cts 6_final,$(foreach corner,slow fast,$(eval $(call clock_report,$(stage),$(corner)))))
 
 # Global routes
-$(STAMPS)/global_route.sha256: $(LAYOUT_DIR)/4_cts.odb flow/global_route.tcl $(REPAIR_BASE) layout-force
+$(STAMPS)/global_route.sha256: $(LAYOUT_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(REPAIR_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha256
@@ -199,26 +200,26 @@ $(LAYOUT_DIR)/5_1_grt.odb: $(STAMPS)/global_route.sha256
 	@$(PNR_GRT_SUMMARY) $(LOGS)/global_route.log
 
 # Overflow picture
-$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb flow/congestion_image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/congestion_image.tcl > $(LOGS)/congestion_image.log 2>&1 \
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/5_1_grt.odb $(FLOW_DIR)/congestion_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/congestion_image.tcl > $(LOGS)/congestion_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/congestion_image.log; exit 1; }
 
 # Detailed routes
-$(STAMPS)/detail_route.sha256: $(LAYOUT_DIR)/5_1_grt.odb flow/detail_route.tcl $(REPAIR_BASE) layout-force
+$(STAMPS)/detail_route.sha256: $(LAYOUT_DIR)/5_1_grt.odb $(FLOW_DIR)/detail_route.tcl $(REPAIR_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/5_2_route.odb: $(STAMPS)/detail_route.sha256
 	$(call run_stage,detail_route)
 
 # Parasitics of the routed design
-$(STAMPS)/route_extract.sha256: $(LAYOUT_DIR)/5_2_route.odb flow/route_extract.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/route_extract.sha256: $(LAYOUT_DIR)/5_2_route.odb $(FLOW_DIR)/route_extract.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/5_2_route.spef: $(STAMPS)/route_extract.sha256
 	$(call run_stage,route_extract)
 
 # Timing repair on the extracted routes
-$(STAMPS)/eco.sha256: $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.spef flow/eco.tcl $(REPAIR_BASE) layout-force
+$(STAMPS)/eco.sha256: $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_DIR)/5_2_route.spef $(FLOW_DIR)/eco.tcl $(REPAIR_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha256
@@ -226,7 +227,7 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha256
 	@grep -h '^eco:' $(LOGS)/eco.log
 
 # Antenna check, fill and the final netlist
-$(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_3_eco.odb flow/finish.tcl $(FLOW_BASE) layout-force
+$(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
 $(LAYOUT_DIR)/6_final.odb: $(STAMPS)/finish.sha256
@@ -236,23 +237,23 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 
 # Extracted timing, one corner a session
 define final_report
-$(REPORTS)/final_summary.$(1).rpt: $(LAYOUT_DIR)/6_final.odb flow/final_report.tcl
+$(REPORTS)/final_summary.$(1).rpt: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/final_report.tcl
 	@mkdir -p $(LOGS); echo "layout: final report $(1)"
-	REPORT_CORNER=$(1) $$(PNR_RUN) flow/final_report.tcl > $(LOGS)/final_report.$(1).log 2>&1 \
+	REPORT_CORNER=$(1) $$(PNR_RUN) $(FLOW_DIR)/final_report.tcl > $(LOGS)/final_report.$(1).log 2>&1 \
 	  || { tail -30 $(LOGS)/final_report.$(1).log; exit 1; }
 	@grep -h '^final' $(LOGS)/final_report.$(1).log
 endef
 $(foreach corner,slow fast,$(eval $(call final_report,$(corner))))
 
 # Stream out
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/gds_merge.py
-	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def $(FLOW_DIR)/gds_merge.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py --def $< --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	  --gds $(KIT_GDS) --black-box 'fake(ram|regfile).*' --top $(TOP) --out $@ > $(LOGS)/gds_merge.log 2>&1 \
 	  || { tail -20 $(LOGS)/gds_merge.log; exit 1; }
 	@tail -2 $(LOGS)/gds_merge.log
 
-$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def flow/final_image.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/final_image.tcl > $(LOGS)/final_image.log 2>&1 \
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/6_final.def $(FLOW_DIR)/final_image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/final_image.tcl > $(LOGS)/final_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_image.log; exit 1; }
 
 # ============================================================================
@@ -268,16 +269,16 @@ views: $(VIEWS)
 # Each corner in a session of its own: with both loaded, the fast view takes
 # the slow clock-to-output.
 define corner_view
-$(VIEWS_DIR)/$(TOP).$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef &: $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/$(TOP).$(1).lib $(VIEWS_DIR)/$(TOP).$(1).spef &: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR) $(LOGS); echo "layout: views $(1)"
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) $$(PNR_RUN) flow/views.tcl > $(LOGS)/views.$(1).log 2>&1 \
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) $$(PNR_RUN) $(FLOW_DIR)/views.tcl > $(LOGS)/views.$(1).log 2>&1 \
 	  || { tail -30 $(LOGS)/views.$(1).log; exit 1; }
 endef
 $(foreach corner,slow fast,$(eval $(call corner_view,$(corner))))
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(SDC_FILES)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).sdc &: $(LAYOUT_DIR)/6_final.odb $(FLOW_DIR)/views.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS_DIR) $(LOGS); echo "layout: views abstract"
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=abstract $(PNR_RUN) flow/views.tcl > $(LOGS)/views.abstract.log 2>&1 \
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=abstract $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(LOGS)/views.abstract.log 2>&1 \
 	  || { tail -30 $(LOGS)/views.abstract.log; exit 1; }
 
 # The abstract and both timing views are committed under views/ and held
@@ -312,7 +313,7 @@ SIGNOFF_RUN = build/signoff/sgpm
 
 margins: final
 	@for corner in slow fast; do \
-	  REPORT_CORNER=$$corner $(PNR_RUN) flow/macro_margin.tcl > $(LOGS)/macro_margin.$$corner.log 2>&1 \
+	  REPORT_CORNER=$$corner $(PNR_RUN) $(FLOW_DIR)/macro_margin.tcl > $(LOGS)/macro_margin.$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/macro_margin.$$corner.log; exit 1; }; \
 	  cat $(REPORTS)/macro_margin.$$corner.rpt; \
 	done
@@ -330,11 +331,11 @@ route-check: gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff/route_check -j 4
 
 # Floorplan and scan targets
-CHECK_ARGS = --placed $(LAYOUT_DIR)/3_4_place_dp.def --swapped $(LAYOUT_DIR)/3_1_scan_swap.def \
+CHECK_ARGS = --placed $(LAYOUT_DIR)/3_4_place_dp.def --swapped $(LAYOUT_DIR)/3_1_scan_swap.def --settings $(FLOW_DIR)/settings.tcl \
   --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
 $(STAMPS)/check_floorplan.sha256: $(LAYOUT_DIR)/3_4_place_dp.odb $(LAYOUT_DIR)/3_1_scan_swap.odb \
-  scripts/check_floorplan.py flow/layout_lib.py flow/settings.tcl layout-force
+  scripts/check_floorplan.py $(FLOW_DIR)/layout_lib.py $(FLOW_DIR)/settings.tcl layout-force
 	$(update_stamp)
 
 $(REPORTS)/check_floorplan.rpt: $(STAMPS)/check_floorplan.sha256
@@ -354,3 +355,4 @@ layout-force:
 include flow/checks.mk
 include flow/ci.mk
 include eco/eco.mk
+include grade/grade.mk

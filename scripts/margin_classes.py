@@ -53,6 +53,12 @@ def clock_of(point, sinks):
     return sinks.get(point.rsplit("/", 1)[0], "?")
 
 
+def unit_of(point):
+    if "/" not in point:
+        return "port"
+    return point.split(".", 1)[0].split("/", 1)[0]
+
+
 def classify(end, start, sinks, macro_insts):
     end_inst = end.rsplit("/", 1)[0] if "/" in end else None
     start_inst = start.rsplit("/", 1)[0] if "/" in start else None
@@ -78,6 +84,7 @@ def main():
     parser.add_argument("--run", required=True, help="the sign-off run's folder")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--near", type=float, default=10.0, help="slack in ps counted as near")
+    parser.add_argument("--units", action="store_true", help="also count the failing endpoints by unit")
     args = parser.parse_args()
 
     checks = [("hold", "func", "FF", "min"), ("hold", "shift", "FF", "min"),
@@ -105,6 +112,14 @@ def main():
             if values:
                 near = sum(1 for v in values if v < args.near)
                 print(f"  {cls:22s} {len(values):6d} {min(values):9.1f} {near:9d}")
+        if args.units:
+            per_unit = defaultdict(list)
+            for _, slack, end, start, check in rows:
+                if slack < 0:
+                    per_unit[unit_of(end)].append(slack)
+            print(f"  failing endpoints by unit: {sum(len(v) for v in per_unit.values())}")
+            for unit, values in sorted(per_unit.items(), key=lambda item: min(item[1])):
+                print(f"  {unit:22s} {len(values):6d} {min(values):9.1f} {sum(values):9.1f}")
         print(f"  worst {args.count}:")
         for _, slack, end, start, check in rows[:args.count]:
             cls = classify(end, start, sinks, macro_insts)
