@@ -12,8 +12,8 @@ GRADE_PATCHES  = $(sort $(wildcard grade/*.patch))
 GRADE_SCRIPTS  = $(sort $(wildcard grade/flow/*))
 GRADE_CONFIG   = signoff/sgpm_1100.toml
 
-.PHONY: grade grade-src grade-place grade-route grade-start grade-check-floorplan grade-scan-sim grade-xcheck grade-vt-share \
-  grade-checks grade-signoff update-grade-views grade-picture
+.PHONY: grade grade-src grade-place grade-route grade-start grade-paths grade-check-floorplan grade-scan-sim grade-xcheck grade-vt-share \
+  grade-checks grade-signoff ci-grade-early update-grade-views grade-picture
 
 ifndef GRADE_SUBMAKE
 
@@ -86,6 +86,11 @@ grade-checks: grade grade-check-floorplan
 grade-signoff: grade-checks
 	signoff run $(GRADE_CONFIG)
 
+# Constraints of the grade on the placed database that continuous
+# integration builds, whose pins and taps the grade keeps
+ci-grade-early: ci-flow grade-src
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(CI_DB).def -j $(SIGNOFF_JOBS) --out build/signoff/ci_grade_early
+
 # The abstract and both timing views of the grade are committed under
 # views/1100 and held equal to the built ones by the sign-off
 update-grade-views: grade
@@ -113,17 +118,23 @@ $(GRADE_START)/constraints/sgpm_func.sdc: $(ECO_SRC)/patched.sha256 grade/grade.
 	sed -i -e 's/-period 1000 \[get_ports clk\]/-period 909 [get_ports clk]/' -e 's/set_max_delay 1000 /set_max_delay 909 /' \
 	  $(GRADE_START)/constraints/*.sdc
 
+# Worst setup paths of a layout at SS in func, with cell and wire delay and
+# where they lie: report, layout, constraints folder, start port or nothing
+worst_paths = @PATHS_DB=$(2).odb PATHS_SPEF=$(2).slow.spef PATHS_CORNER=slow PATHS_SDC_DIR=$(3) PATHS_FROM=$(4) \
+  PATHS_REPORT=$(1) $(PNR_RUN) $(GRADE_SRC)/flow/worst_paths.tcl > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }; \
+  cat $(1)
+
 grade-start: $(GRADE_START)/constraints/sgpm_func.sdc grade-src final
 	-signoff run $(GRADE_CONFIG) -D layout=$(LAYOUT_DIR)/6_final -D sdc=$(GRADE_START)/constraints \
 	  --only slack --out $(GRADE_START_RUN) -j 4
 	$(PYTHON) scripts/margin_classes.py --run $(GRADE_START_RUN) --units > $(GRADE_START)/margins.rpt
 	@cat $(GRADE_START)/margins.rpt
-	@for corner in slow fast; do \
-	  PATHS_DB=$(LAYOUT_DIR)/6_final.odb PATHS_SPEF=$(LAYOUT_DIR)/6_final.$$corner.spef PATHS_CORNER=$$corner \
-	    PATHS_SDC_DIR=$(GRADE_START)/constraints PATHS_REPORT=$(GRADE_START)/paths.$$corner.rpt \
-	    $(PNR_RUN) $(GRADE_SRC)/flow/worst_paths.tcl > $(GRADE_START)/paths.$$corner.log 2>&1 \
-	    || { tail -20 $(GRADE_START)/paths.$$corner.log; exit 1; }; \
-	done
-	@cat $(GRADE_START)/paths.slow.rpt
+	$(call worst_paths,$(GRADE_START)/worst_paths.rpt,$(LAYOUT_DIR)/6_final,$(GRADE_START)/constraints,)
+	$(call worst_paths,$(GRADE_START)/res_ready_paths.rpt,$(LAYOUT_DIR)/6_final,$(GRADE_START)/constraints,res_ready)
+
+# The same paths on the grade's own layout
+grade-paths: grade
+	$(call worst_paths,$(GRADE_REPORTS)/worst_paths.rpt,$(GRADE_LAYOUT)/6_final,$(GRADE_SRC)/constraints,)
+	$(call worst_paths,$(GRADE_REPORTS)/res_ready_paths.rpt,$(GRADE_LAYOUT)/6_final,$(GRADE_SRC)/constraints,res_ready)
 
 endif

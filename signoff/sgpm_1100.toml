@@ -52,6 +52,15 @@ name = "shift"
 sdc  = ["$sdc/sgpm_shift.sdc"]
 
 # ============================================================================
+# Power
+# ============================================================================
+
+# The workload runs clk at the grade's period, so that its activity per
+# nanosecond is the grade's
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# ============================================================================
 # Structure
 # ============================================================================
 

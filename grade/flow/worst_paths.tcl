@@ -38,12 +38,16 @@ proc unit_of {pin_name} {
 # ============================================================================
 
 set out [open $::env(PATHS_REPORT) w]
-puts $out "# $mode $corner, worst $count setup endpoints, one path each; times in ps, places in um"
-puts $out [format "%-4s %8s %7s %7s %6s  %-14s %-14s %-16s %-16s %6s  %s" \
-  rank slack cell wire stages from_unit to_unit from_xy to_xy span "start -> end"]
+puts $out "# $mode $corner, worst $count setup endpoints, one path each; times in ps, places in um; slvt: SLVT cells on the path"
+puts $out [format "%-4s %8s %7s %7s %6s %4s  %-14s %-14s %-16s %-16s %6s  %s" \
+  rank slack cell wire stages slvt from_unit to_unit from_xy to_xy span "start -> end"]
 # Each path group gives its own worst paths, so all are sorted together
+set from {}
+if {[info exists ::env(PATHS_FROM)] && $::env(PATHS_FROM) ne ""} {
+  set from [list -from [get_ports $::env(PATHS_FROM)]]
+}
 set ends {}
-foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+foreach end [find_timing_paths {*}$from -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
   lappend ends [list [get_property $end slack] $end]
 }
 set rank 0
@@ -54,6 +58,7 @@ foreach pair [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
   set cell 0.0
   set wire 0.0
   set stages 0
+  set slvt 0
   set previous ""
   foreach point $points {
     set pin     [get_property $point pin]
@@ -63,6 +68,9 @@ foreach pair [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
       if {[get_property $pin is_port] == 0 && [get_property $pin direction] eq "output"} {
         set cell [expr {$cell + $delay}]
         incr stages
+        if {[string match *_SL [get_property [get_property $pin instance] ref_name]]} {
+          incr slvt
+        }
       } else {
         set wire [expr {$wire + $delay}]
       }
@@ -74,8 +82,8 @@ foreach pair [lrange [lsort -real -index 0 $ends] 0 [expr {$count - 1}]] {
   lassign [place_of $start] x0 y0
   lassign [place_of $stop] x1 y1
   set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  puts $out [format "%-4d %8.1f %7.1f %7.1f %6d  %-14s %-14s %-16s %-16s %6.1f  %s -> %s" \
-    $rank [get_property $end slack] $cell $wire $stages \
+  puts $out [format "%-4d %8.1f %7.1f %7.1f %6d %4d  %-14s %-14s %-16s %-16s %6.1f  %s -> %s" \
+    $rank [get_property $end slack] $cell $wire $stages $slvt \
     [unit_of $start] [unit_of $stop] [format "%.1f,%.1f" $x0 $y0] [format "%.1f,%.1f" $x1 $y1] $span $start $stop]
 }
 close $out
