@@ -210,6 +210,52 @@ constraints and the testbench of release 1.1.
      - ``make sync-delay`` in CI and in ``make signoff``, fault
        ``snap_ack_pulse``. SGPM Search Engine Verification, section 4.4.
 
+Review of the 1.1 GHz grade
+===========================
+
+The plan of the 1.1 GHz grade (SGPM Search Engine Specification, section
+"The 1.1 GHz grade") was read against the margins, constraints and
+integration notes of the 1.0 sign-off, for budget faults. The findings are
+given in the following table. Neither touches the limits of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bound on ``rst_n`` sat in the constraints common to both modes. In
+       shift, ``test_mode`` takes ``rst_n`` straight to the reset gates of
+       ``cmd_ready``, ``nbr_ready``, ``org_ready`` and ``res_valid``, and with
+       no input delay on ``rst_n`` the bound is those paths' only constraint.
+       Lowered to 909 ps it fails by 9.3 ps into ``nbr_ready`` and 3.3 ps
+       into ``res_valid`` on the 1.0 layout.
+     - serious
+     - The bound and the hold false path on ``rst_n`` move to the functional
+       constraints. In shift ``rst_n`` is timed as a tester input on the shift
+       clock with the 500 ps budget of the scan ports, and keeps its hold
+       check (``grade/constraints.patch``).
+     - Run record "Starting point of the 1.1 GHz grade" (the failing case).
+       The grade's sign-off: setup in shift at SS, hold in shift at FF, and
+       the constrained and exceptions checks in both modes.
+   * - G2
+     - The worst port input is ``res_ready``, nine or ten gate levels into
+       the enables of the 64 ``res_data`` flops, at -17.2 ps on the 1.0
+       layout. Moving a register would change where issue resumes and where
+       the streams stop with the result queue full, which the interface
+       fixes.
+     - minor
+     - Closed in implementation only: the timing repair at the grade's
+       period sized the cone and put five to seven of its nine or ten cells
+       on SLVT. The ``res_data`` flops already lie within 12 um of the south
+       edge, so no placement or cloning was needed.
+     - The grade's sign-off, port budgets at SS (+31.7 ps), and
+       ``make grade-paths``. ``+test=result_full`` on the unchanged RTL.
+
 Figures rechecked
 =================
 

@@ -567,3 +567,75 @@ Threshold voltage plan
 
 Flops and clock buffers are LVT. RVT cells are used for leakage recovery, and
 SLVT cells only on critical paths, at most 25% of all cells.
+
+The 1.1 GHz grade
+=================
+
+Clock and what stays
+--------------------
+
+A faster grade of the block closes ``clk`` at 0.909 ns (1.1 GHz) at the same
+corners, with the same 5% on-chip variation and the same uncertainty (30 ps
+setup, 8 ps hold). It is the same design: the same RTL and netlist, ``LANES``
+16, the ten macros, the frozen outline, the same pins in the same order on the
+same edges and the same M7 bands, so that its abstract drops into the place of
+the 1.0 GHz block. ``hclk`` stays at 2.0 ns and scan shift at 10 ns. Full
+scan, clock gating, the 2% drop per rail, the SLVT share of 25%, the 22-cycle
+bound and the 16,000 cycles per CTU are unchanged, and both hold in cycles at
+either clock.
+
+The grade is built by ``make grade`` in ``build/grade``. The 1.0 flow runs
+there from a copy of its scripts and constraints with release 1.1's patch and
+the grade's patch applied, so that the 1.0 and 1.1 files stay as released.
+
+Budgets
+-------
+
+The port budgets outside the block stay in ns as at 1.0 GHz, because the
+neighbouring logic's arrival is wire and clock to output, not a share of the
+period. Every path inside the block therefore loses the whole 91 ps. The
+budgets of each class on the released layout are given in the following
+table, from the sign-off of release 1.0 (commit a6bf874) and from the same
+layout timed at 0.909 ns (run record "Starting point of the 1.1 GHz grade").
+
+=============================================  ===========  ===========
+Class at SS                                    1.0 ns       0.909 ns
+=============================================  ===========  ===========
+Register to register, func                     +33.4 ps     -57.6 ps
+Port input, func (worst is ``res_ready``)      +73.8 ps     -17.2 ps
+``rst_n`` to the readies and ``res_valid``,    +81.7 ps     -9.3 ps
+shift
+Port output, func                              +150.1 ps    +59.1 ps
+Crossings under the bound                      +181.0 ps    +90.0 ps
+=============================================  ===========  ===========
+
+The register paths that fail lie in the reference ring and its descriptor,
+the predictor's projection accumulators and slopes, the SATD pair sums and
+the blend weights. Each spends 807 to 845 ps in 19 to 27 cells and under
+12 ps in wire, so the cure is cell speed, not placement.
+
+Constraints
+-----------
+
+The grade's constraints are release 1.1's with ``clk`` at 909 ps and every
+``set_max_delay`` on crossings and asynchronous inputs at 909 ps, one ``clk``
+period. The bound and the hold false path on ``rst_n`` apply in ``func``
+only. In ``shift`` the tester drives ``rst_n`` in step with the shift clock,
+and ``test_mode`` takes it straight to the reset, so it is timed as a scan
+input is, with 500 ps outside and its hold check. The scan ports keep the
+500 ps of the 1.0 GHz release.
+
+Implementation
+--------------
+
+The flow repairs timing against the grade's period after the clock tree, at
+global routing and on the extracted routes, as at 1.0 GHz. It sizes cells and
+moves the critical cones to SLVT, within the share of 25%. ``res_ready`` is
+closed in implementation alone, because the interface fixes where issue
+resumes and where the streams stop with the result queue full. Its cone of
+nine or ten cells goes to SLVT and larger cells, and the ``res_data`` flops
+already lie within 12 um of the south edge.
+
+Power rises with the clock. The workload runs at 0.909 ns for the power
+figure, and the cells and the Liberty part of the macros scale with
+frequency, while the stated 28 mW of the macros does not.

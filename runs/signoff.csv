@@ -14,6 +14,21 @@ sgpm,setup_slack_ns,0.031595
 sgpm,synth_cells,37818
 sgpm,timed_endpoints,52339
 sgpm,wire_length_um,425500
+sgpm_1100,bench_ctu_cycles,8642
+sgpm_1100,bench_latency_max,16
+sgpm_1100,cell_area_um2,8274.56
+sgpm_1100,core_area_um2,44226.2
+sgpm_1100,die_area_um2,46088.7
+sgpm_1100,excepted_endpoints,212
+sgpm_1100,exceptions,12
+sgpm_1100,hold_slack_ns,0.008762
+sgpm_1100,max_delays_ns,0.909
+sgpm_1100,period_ns,0.909
+sgpm_1100,power_mw,82.8904
+sgpm_1100,setup_slack_ns,0.022972
+sgpm_1100,synth_cells,37818
+sgpm_1100,timed_endpoints,52339
+sgpm_1100,wire_length_um,432900
 sgpm_eco,bench_ctu_cycles,8642
 sgpm_eco,bench_latency_max,16
 sgpm_eco,cell_area_um2,8176
