@@ -99,6 +99,74 @@ Nothing else in the views changes, and no arc of the timing models moves. A
 top that reads the block's netlist and SPEF for flat timing must take the
 release 1.1 constraints, or the seven scan links stay untimed there too.
 
+The 1.1 GHz grade
+=================
+
+The grade of release 1.2 is the same block closed with ``clk`` at 909 ps
+(1.1 GHz), built by ``make grade`` into ``build/grade`` from the same netlist
+with release 1.1's constraints and the grade's patch (``grade/``). Its figures
+below come from its whole sign-off at commit 05d300c, and its port figures
+from its committed views in ``views/1100``. What differs for the integrator is
+the following:
+
+* the abstract is the same. ``views/1100/sgpm.lef`` equals ``views/sgpm.lef``
+  byte for byte: the same outline, pins, layers, shapes and obstructions, and
+  the sign-off holds the pins, their order and the outline to the 1.0 final
+  layout (frozen check),
+* the clock and the constraints. ``clk`` is 909 ps, and every
+  ``set_max_delay`` on crossings and on ``rst_n`` is 909 ps. ``rst_n`` keeps its
+  bound and its hold false path in ``func`` only. In ``shift`` it is a tester
+  input on the shift clock with 500 ps outside, like the scan ports, because
+  ``test_mode`` takes it straight to the reset. The port budgets are
+  unchanged in ns,
+* the timing views are ``views/1100/sgpm.slow.lib`` and ``sgpm.fast.lib``.
+  Their arcs move by a few tens of ps, because the cells on the critical cones
+  were sized and moved to SLVT (6.1% of the cells against 2.9%),
+* power is 82.9 mW on the workload at TT with ``clk`` at 909 ps, against
+  77.4 mW, and the static drop inside the block 12.5 mV (1.79%) on VDD and
+  9.46 mV (1.35%) on VSS. The chip's own drop budget to the block shrinks by
+  the difference,
+* the mean arrival of ``clk`` at the registers is 252.2 ps at SS, 189.3 ps at
+  TT and 154.2 ps at FF (``hclk`` 57.0, 42.5 and 34.3 ps), so the top must
+  balance its clock to these figures, not to those of 1.0.
+
+The worst port figures of the grade's SS view are compared with the bounds
+at 909 ps in the following table, as in section "Port timing". The FF view
+meets them too, and its shortest clock to output is 199 ps on ``res_data``
+against 154.2 ps and 91 ps on ``ahb_hrdata`` against 34.3 ps.
+
+===========================  =========  ==============  ==========  =====
+Group                        Budget     View, SS        Bound       Check
+===========================  =========  ==============  ==========  =====
+``cmd_*`` inputs             450 ps     setup 58 ps     207 ps      met
+                                        hold 157 ps     252 ps      met
+``nbr_*`` inputs             550 ps     setup 2 ps      107 ps      met
+                                        hold 160 ps     252 ps      met
+``org_*`` inputs             400 ps     setup 44 ps     257 ps      met
+                                        hold 167 ps     252 ps      met
+``res_ready``                500 ps     setup 86 ps     157 ps      met
+                                        hold 162 ps     252 ps      met
+``cmd_ready``                450 ps     488 ps          711 ps      met
+``nbr_ready``                550 ps     464 ps          611 ps      met
+``org_ready``                400 ps     497 ps          761 ps      met
+``res_valid``, ``res_data``  500 ps     470 ps          661 ps      met
+``ahb_*`` inputs             1,000 ps   setup 248 ps    943 ps      met
+                                        hold -1 ps      57 ps       met
+``ahb_*`` outputs            1,000 ps   484 ps          1,057 ps    met
+===========================  =========  ==============  ==========  =====
+
+The files of the grade are given in the following table.
+
+====================================  ==========================================
+File                                  Release 1.2, the 1.1 GHz grade
+====================================  ==========================================
+GDS, final netlist, SPEF              ``build/grade/layout``, ``build/grade/views``
+``sgpm.lef``                          ``views/1100/sgpm.lef``, equal to 1.0's
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/1100/``
+Constraints                           ``build/grade/src/constraints``
+``sgpm.sdc``                          ``build/grade/views/sgpm.sdc``
+====================================  ==========================================
+
 Clocks
 ======
 

@@ -639,3 +639,23 @@ already lie within 12 um of the south edge.
 Power rises with the clock. The workload runs at 0.909 ns for the power
 figure, and the cells and the Liberty part of the macros scale with
 frequency, while the stated 28 mW of the macros does not.
+
+Figures
+-------
+
+The main figures of the grade are given in the following table, from its
+whole sign-off at commit 05d300c (run record "Closure of the 1.1 GHz grade").
+
+===================================  ==================  =========  =======================
+Figure                               Value               Limit      Status
+===================================  ==================  =========  =======================
+Core clock ``clk``                   1.1 GHz (909 ps)    909 ps     met at SS (+23.0 ps)
+Hold at FF                           +8.8 ps             0          met
+Placed standard cells                50,341              100,000    measured
+Die outline, pins and pin order      those of 1.0                   frozen check passes
+SLVT share of cells                  6.1%                25%        measured
+Power, TT, workload at 909 ps        82.9 mW                        estimate (macro power)
+Static drop per rail, TT             1.79% (VDD)         2%         measured
+Cycles per CTU, sustained            8,642               16,000     measured
+Last read to selector                16 + 1 cycles       22 cycles  measured
+===================================  ==================  =========  =======================
