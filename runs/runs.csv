@@ -22,3 +22,6 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-22,release-1.1-eco-signoff,signoff,33.4,0.0,9.0,0,0,8176.0,3edbb1f
 2026-12-22,grade-start-1.0-layout-at-909ps,signoff,-57.6,-7186.0,9.0,,,8176.0,05d300c
 2026-12-22,grade-first-layout,signoff,23.0,0.0,8.8,0,0,8274.6,05d300c
+2026-12-22,release-1.2-signoff-1.0,signoff,33.4,0.0,9.0,0,0,8176.0,59da9ab
+2026-12-22,release-1.2-grade-signoff,signoff,23.0,0.0,8.8,0,0,8274.6,59da9ab
+2026-12-22,release-1.2-grade-release,signoff,23.0,0.0,8.8,0,0,8274.6,59da9ab
