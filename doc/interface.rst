@@ -210,7 +210,7 @@ result beat is given in the following table.
 =====  ============================================================
 Bits   Field
 =====  ============================================================
-63:61  0
+63:61  ``ncand`` - 1 of the CU's header (release 1.3), 0 before
 60     field error, some field of this CU's command was clamped
 59:58  size code after clamping (a size code of 3 is reported as 2)
 57:55  x8 after clamping
@@ -221,8 +221,10 @@ Bits   Field
 22:0   best SATD
 =====  ============================================================
 
-With one candidate the second-best index is 0 and its SATD is 7FFFFF (hex). The
-ranking rule and the cost are given in the SGPM Search Engine Specification,
+With one candidate the second-best index is 0 and its SATD is 7FFFFF (hex).
+From release 1.3 the count in bits 63:61 tells such a CU from a second best of
+that cost, and lets a result be checked against its command. Releases 1.0 to
+1.2 return 0 there. The ranking rule and the cost are given in the SGPM Search Engine Specification,
 section 2.6.
 
 Registers
@@ -240,11 +242,22 @@ Offset  Name      Access  Reset       Contents
 0x00C   ERROR     RW1C    0           [0] SEQUENCE, [1] MODE, [2] SLOT, [3] POSITION, [4] SIZE
 0x010   CU_COUNT  RO      0           results delivered since the last core reset, 32 bits, wraps
 0x014   LATENCY   RO      0           [7:0] largest read-to-selector count since the last core reset
-0x018   CONFIG    RO      LANES       [4:0] LANES (16 or 8)
+0x018   CONFIG    RO      see below   [4:0] LANES (16 or 8), [11:8] REVISION
 other             RAZ/WI
 ======  ========  ======  ==========  ===============================================================
 
-Bits not listed read as 0 and ignore writes. The STATUS bits are given in the
+Bits not listed read as 0 and ignore writes. REVISION tells the releases
+apart, as given in the following table.
+
+==============  ========  ====================
+Release         REVISION  CONFIG at 16 lanes
+==============  ========  ====================
+1.0, 1.1, 1.2   0         0x00000010
+1.3             1         0x00000110
+==============  ========  ====================
+
+CONFIG is constant, so it reads the same value in the first ``hclk`` cycle
+after ``hresetn`` is released as later. The STATUS bits are given in the
 following table.
 
 ===  ==========  ====================================================================

@@ -659,3 +659,71 @@ Static drop per rail, TT             1.79% (VDD)         2%         measured
 Cycles per CTU, sustained            8,642               16,000     measured
 Last read to selector                16 + 1 cycles       22 cycles  measured
 ===================================  ==================  =========  =======================
+
+Release 1.3: candidate count and revision
+=========================================
+
+Change
+------
+
+Release 1.3 changes the function of the 1.0 GHz block in two fields, as given
+in the following table. Nothing else changes: ports, pins, clocks, modes,
+macros, outline, M7 bands, ``LATENCY`` (16) and the result timing are those of
+1.0, and every limit of the specification still applies. The 1.1 GHz grade
+keeps release 1.2's function.
+
+=====================  =================  ==========================================
+Field                  Releases 1.0-1.2   Release 1.3
+=====================  =================  ==========================================
+Result bits 63:61      0                  ``ncand`` - 1 of the CU's header (0 to 7)
+CONFIG bits 11:8       0                  REVISION, the constant 1
+=====================  =================  ==========================================
+
+With the count in every result the mode-decision stage can tell a
+one-candidate CU from a second best of cost 7FFFFF, and check each result
+against its command without a header queue of its own. REVISION lets
+software tell the changed block from the released one. The count travels
+with the CU's header through the existing result queue, so the result still
+leaves three cycles after the last cost of its CU.
+
+RTL
+---
+
+``sgpm_select`` gains an array of eight 3-bit counts beside the header
+entries, written at ``rh_push`` on the ungated ``clk`` like them, and
+``result_word`` places the entry's count at bits 63:61. The header type is not
+widened, because its flops are named by flat bit index, and a wider entry
+would rename 63 of the 72 header flops. The CONFIG read of ``sgpm_regs``
+gains the constant. The change is 24 count flops, the three existing
+``res_data`` flops of bits 63:61 with a new data input, the two 8:1
+selections of the count ahead of the late ``res_ready`` choice, and one term
+of the read multiplexer ahead of ``ahb_hrdata[8]``.
+
+The 1.0 RTL, testbench, cases, constraints and scripts are not edited. The
+release is a set of patches in ``eco/r13`` on a copy of the sources, built by
+``make eco-r13`` into ``build/eco_r13``.
+
+ECO method
+----------
+
+The change is made on the routed 1.0 database with release 1.1's
+constraints, since no tool computes a functional patch. The patched RTL is
+synthesised with the script and constraints of 1.0, and every compare point
+of the two netlists whose function differs is found by simulation of the
+inputs of every register and every output port. Registers common to both
+netlists must keep their names, and no released register may go. The fan-in
+cones of the differing points are copied into the database, and each net of
+a cone whose function already exists in the database is taken from there
+instead of being copied. The handshake, ``out_load`` and the read-pointer
+decodes of the result queue are reused in this way, so the late ``res_ready``
+path gains loads but no logic. The 1.0 gates left without a load are swept.
+
+The new cells are legalised into free sites beside the result queue with
+every start cell locked, and the fill cells under them are taken out. Each
+count flop takes the clock net of its own entry's header flops, found by
+name, and not the gated entry clock of the ranked flops beside it. The new
+flops are spread over the ``clk`` chains so that all 15 stay within one flop
+of each other. Setup is repaired on the new cells with every start cell and
+net held, and hold on the new links is padded with delay cells to the flow's
+10 ps target. Only the nets whose pins changed are rerouted. Fill, GDS and
+the views come from the flow's own final stages.
