@@ -8,6 +8,9 @@ from dataclasses import dataclass, field, replace
 # Constants
 # ============================================================================
 
+# Release 1.3 sets 1: results carry ncand - 1 in bits 63:61
+REVISION = 0
+
 SAMPLE_MAX = 1023
 MID = 512
 COST_NONE = 0x7FFFFF
@@ -293,7 +296,10 @@ def best_two(costs):
     return best, second
 
 
-def result_beat(best, second, size, x8, y8, field_error):
+def result_beat(best, second, size, x8, y8, field_error, ncand=1):
+    if not 1 <= ncand <= 8:
+        raise ValueError(f"ncand {ncand} outside 1..8")
+    count = ncand - 1 if REVISION >= 1 else 0
     return (best[1]
             | best[0] << 23
             | second[1] << 26
@@ -301,7 +307,8 @@ def result_beat(best, second, size, x8, y8, field_error):
             | y8 << 52
             | x8 << 55
             | size << 58
-            | int(bool(field_error)) << 60)
+            | int(bool(field_error)) << 60
+            | count << 61)
 
 
 @dataclass
@@ -329,7 +336,8 @@ def run_cu(cmd, neighbours, org):
               for c in executed.cands]
     costs = [satd(n, p, org) for p in blends]
     best, second = best_two(costs)
-    beat = result_beat(best, second, executed.size, executed.x8, executed.y8, errors)
+    beat = result_beat(best, second, executed.size, executed.x8, executed.y8, errors,
+                       executed.ncand)
     return CuResult(executed, errors, predictions, blends, costs, best, second, beat)
 
 
@@ -343,4 +351,5 @@ def decode_result(beat):
         "x8": beat >> 55 & 7,
         "size": beat >> 58 & 3,
         "field_error": beat >> 60 & 1,
+        "ncand_m1": beat >> 61 & 7,
     }

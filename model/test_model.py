@@ -272,11 +272,13 @@ def test_position_and_size(size, x8, y8, out, errors):
     assert got == errors and (executed.size, executed.x8, executed.y8) == out
 
 
-def test_result_beat_fields():
-    beat = model.result_beat((5, 0x7FFFFE), (2, 17), 2, 4, 0, True)
+def test_result_beat_fields(monkeypatch):
+    monkeypatch.setattr(model, "REVISION", 0)
+    beat = model.result_beat((5, 0x7FFFFE), (2, 17), 2, 4, 0, True, 6)
     fields = model.decode_result(beat)
     assert fields == {"best_cost": 0x7FFFFE, "best_cand": 5, "second_cost": 17,
-                      "second_cand": 2, "y8": 0, "x8": 4, "size": 2, "field_error": 1}
+                      "second_cand": 2, "y8": 0, "x8": 4, "size": 2, "field_error": 1,
+                      "ncand_m1": 0}
     assert beat >> 61 == 0
 
 
@@ -291,6 +293,61 @@ def test_result_flag_and_clamped_fields():
     assert fields["field_error"] == 1 and fields["size"] == 2
     assert fields["best_cost"] == 16 * 64 * 512
     assert fields["second_cost"] == model.COST_NONE and fields["second_cand"] == 0
+
+
+# ============================================================================
+# Candidate count in the result (release 1.3)
+# ============================================================================
+
+def test_cases_follow_revision():
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    tables = sorted(name for name in os.listdir(folder) if name.endswith(".cu.hex"))
+    assert tables
+    for name in tables:
+        with open(os.path.join(folder, name)) as handle:
+            rows = [int(line, 16) for line in handle if not line.startswith("//")]
+        for row in rows:
+            ncand = row >> 120 & 0xF
+            assert row >> 61 & 7 == (ncand - 1 if model.REVISION >= 1 else 0), name
+
+
+@pytest.mark.parametrize("ncand", range(1, 9))
+def test_count_zero_before_revision_1(monkeypatch, ncand):
+    monkeypatch.setattr(model, "REVISION", 0)
+    beat = model.result_beat((1, 40), (0, 90), 1, 2, 6, False, ncand)
+    assert beat >> 61 == 0
+    assert beat == model.result_beat((1, 40), (0, 90), 1, 2, 6, False)
+
+
+@pytest.mark.parametrize("ncand", range(1, 9))
+def test_count_with_revision_1(monkeypatch, ncand):
+    monkeypatch.setattr(model, "REVISION", 1)
+    beat = model.result_beat((7, 0x7FFFFF), (6, 0x7FFFFF), 3, 7, 7, True, ncand)
+    fields = model.decode_result(beat)
+    assert fields["ncand_m1"] == ncand - 1 and beat >> 61 == ncand - 1
+    monkeypatch.setattr(model, "REVISION", 0)
+    assert beat & (1 << 61) - 1 == model.result_beat((7, 0x7FFFFF), (6, 0x7FFFFF), 3, 7, 7, True)
+
+
+@pytest.mark.parametrize("ncand", [0, 9])
+def test_count_out_of_range(ncand):
+    with pytest.raises(ValueError):
+        model.result_beat((0, 0), (0, 0), 0, 0, 0, False, ncand)
+
+
+@pytest.mark.parametrize("revision, ncand, count", [
+    (0, 1, 0), (0, 8, 0), (1, 1, 0), (1, 5, 4), (1, 8, 7),
+])
+def test_run_cu_count(monkeypatch, revision, ncand, count):
+    monkeypatch.setattr(model, "REVISION", revision)
+    n = 8
+    cmd = base_command(nang=2, ncand=ncand,
+                       cands=[Candidate(7 * k, k % 2, (k + 1) % 2) for k in range(ncand)])
+    result = model.run_cu(cmd, ramp_neighbours(n), [[300] * n for _ in range(n)])
+    assert model.decode_result(result.beat)["ncand_m1"] == count
+    monkeypatch.setattr(model, "REVISION", 0)
+    base = model.run_cu(cmd, ramp_neighbours(n), [[300] * n for _ in range(n)])
+    assert result.beat == base.beat | count << 61
 
 
 # ============================================================================
