@@ -31,7 +31,7 @@ each candidate, ranks the two best and packs the result beat. A second module
 original beats in the formats of the SGPM Search Engine Interface, sections 3
 to 5.
 
-The model has 68 unit tests, which ``make ci`` runs. They are grouped in the
+The model has 92 unit tests, which ``make ci`` runs. They are grouped in the
 following table.
 
 ================================  =====  ===================================================================
@@ -49,6 +49,9 @@ Command fields                       12  clean command, mode clamps, slot clamps
                                          position and size errors including size code 3 off the grid
 Result and beats                      5  result fields and flag, command beat round trip, neighbour
                                          packing, block-major word order
+Candidate count                      24  bits 63:61 zero at REVISION 0 and ``ncand`` - 1 at REVISION 1 for
+                                         every count, no other bit changed, counts outside 1 to 8 refused,
+                                         case files that agree with the model's REVISION
 ================================  =====  ===================================================================
 
 Case generator
@@ -364,3 +367,149 @@ The points below are open after sign-off.
   the drop are given in run record "Margins by path class".
 * Timing through the SRAM macros rests on their typical-only views, derated by
   10%, so those paths and the figures that rest on them are estimates.
+
+Release 1.3 bench
+=================
+
+Release 1.3 returns ``ncand`` - 1 of each CU in result bits 63:61 and
+REVISION = 1 in CONFIG bits 11:8, as the SGPM Search Engine Interface gives.
+The testbench and case files of releases 1.0 to 1.2 stay unchanged. The
+release 1.3 testbench is a patch (``eco/r13/bench.patch``) on the copy of the
+sources that ``make eco-r13-src`` builds under ``build/eco_r13/src``, together
+with the patched RTL, model and cases, and the sign-off configuration
+``signoff/sgpm_r13.toml`` runs it with the plusargs of section 4.2.
+
+Case files
+----------
+
+The model holds a constant ``REVISION``, which is 0 in the project, so the
+generator still writes ``tests/cases`` byte for byte. The copy's model has
+REVISION = 1 (``eco/r13/model.patch``), and its result beat then carries
+``ncand`` - 1 of the executed command. ``eco/r13/cases_patch.sh`` regenerates
+the cases from a copy of the model and the generator under
+``build/eco_r13/cases_work`` and writes ``eco/r13/cases.patch``. With
+``--check`` it compares the committed patch with a fresh one instead. The
+script fails unless every change lies in bits 63:61 of a result word and those
+bits equal the ``ncand`` of the CU's table row less one. Of the 295 result
+words in the ten CU tables, 281 change. The 14 CUs with one candidate keep 0,
+and no other line or file changes. A unit test of the model checks that the
+case files beside it agree with its REVISION, so the model's tests pass both in
+the project and in the copy.
+
+Checks
+------
+
+The release 1.3 testbench reads its cases from
+``build/eco_r13/src/tests/cases`` and adds the checks in the following table
+to those of section 4.1. CONFIG is expected as LANES ORed with REVISION
+shifted left by eight (constant ``CONFIG_VALUE``), which is 0x110 at 16 lanes.
+
+================================================  ============================================================
+Check                                             Runs
+================================================  ============================================================
+Result bits 63:61 equal ``ncand`` - 1 of the row  every result taken in every run, including the results
+                                                  after a core reset and those held in a full result queue.
+                                                  The message is separate from that of the 64-bit compare
+                                                  with the case file.
+Results with one and eight candidates taken       every run whose loaded cases expect a CU of that count,
+                                                  and the workload run in any case
+A result taken after a core reset                 every run with a core reset
+CONFIG in the first cycle out of fabric reset     every run, in a read whose address phase is the first
+                                                  ``hclk`` cycle with ``hresetn`` high
+CONFIG after the start and at the end             every run
+CONFIG in the reads of release 1.0                ``+test=registers``, at reset and after writes, and bits
+                                                  15:8 by a byte read
+CONFIG after the fabric reset                     ``+test=fabric_reset``, after the CTRL write and read that
+                                                  take the first two cycles after the release
+================================================  ============================================================
+
+The first CONFIG read runs in a process of its own beside the release of
+``rst_n``, so that the core reset keeps the timing of release 1.0. Every CU of
+the workload case has eight candidates. The workload run therefore streams
+CUs 8 to 15 of the edge case after its own checks, which hold one to eight
+candidates and raise no field error, and then checks CU_COUNT 176 and ERROR 0.
+The cycles per CTU are measured before that and stay at 8,642. Each run prints
+a line such as ``ncand seen: 1:1 2:1 3:1 4:1 5:1 6:1 7:1 8:169, 0 results
+after 0 core resets``. Its counts in the sign-off runs are given in the
+following table.
+
+======================================  ============  ==============  =========================
+Run                                     1 candidate   8 candidates    Results after core resets
+======================================  ============  ==============  =========================
+``+test=workload``                                 1             169                          0
+``+test=stalls +seed=1``                           1               0                          0
+``+test=stalls +seed=2``                           1               0                          0
+``+test=core_reset +hclk_ns=2.293``                3              12                         19
+``+test=fabric_reset +hclk_ns=2.137``              3               2                          8
+``+test=registers +hclk_ns=2.411``                 1               1                          8
+``+test=misaligned``                               1               2                          6
+``+test=edge``                                     1              21                          0
+``+test=test_mode +hclk_ns=2.719``                 6              10                         22
+``+test=handover +hclk_ns=2.053``                  0               0                          8
+``+test=result_full``                              1             181                         80
+======================================  ============  ==============  =========================
+
+The stall cases hold no CU with eight candidates and the handover case none
+with one or eight.
+
+Negative checks
+---------------
+
+Each check was run against a broken input. The RTL and testbench variants ran
+all eleven runs in the project's simulator, in scratch copies outside the
+project. They are given in the following table with the first message of
+each kind.
+
+==============================================  ========  ==========================================================
+Input                                           Failed    Message
+==============================================  ========  ==========================================================
+Release 1.3 testbench on the RTL of 1.0         11 of 11  ``CONFIG reads 00000010 in the first cycle after hresetn,
+                                                          expected 00000110`` and ``CU 0 count 0 in result bits
+                                                          63:61, expected ncand - 1 = 7``
+Release 1.0 testbench on the RTL of 1.3         11 of 11  ``CONFIG reads 00000110, expected 16 or 8`` and ``CU 0
+                                                          result e00e006010800626, expected 000e006010800626``
+REVISION = 0 in the 1.3 RTL                     11 of 11  every CONFIG check and no other, for example ``CONFIG
+                                                          after the fabric reset: register 018 reads 00000010,
+                                                          expected 00000110 (mask ffffffff)``
+Count written as ``ncand``, not ``ncand`` - 1   11 of 11  ``CU 0 count 2 in result bits 63:61, expected ncand - 1
+                                                          = 1``
+Count bit 0 of queue entry 3 stuck at 0         8 of 11   ``CU 3 count 6 in result bits 63:61, expected ncand - 1
+                                                          = 7``
+Next result word with the head entry's count    1 of 11   ``CU 16 count 5 in result bits 63:61, expected ncand - 1
+                                                          = 7`` in ``+test=result_full``
+No read served in the first ``hclk`` cycle      11 of 11  ``CONFIG reads 00000000 in the first cycle after hresetn,
+                                                          expected 00000110``, and no other
+Workload run with CUs 9 to 16 of the edge case  1 of 1    ``no result with 1 candidates taken, the cases hold 1``
+Results after a core reset not counted          1 of 1    ``no result taken after a core reset`` in
+                                                          ``+test=core_reset``
+``cases.patch`` with one result word edited     check     ``cases_patch: FAIL ... differs from a fresh
+                                                          regeneration``
+Model patch that also sets MID to 511           check     ``cases_patch: edge.org.hex: changed, only .cu.hex files
+                                                          may change``
+==============================================  ========  ==========================================================
+
+Sign-off figures
+----------------
+
+The sign-off of the copy with ``--only design,bench`` (output in
+``build/signoff/r13_bench``) and with ``--only coverage,mutants`` (output in
+``build/signoff/r13_mut``) gave the figures in the following table.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Testbench, RTL                    every run       11 of 11 runs pass, 0.56 s of simulation
+Cycles per CTU                    16,000          8,642 (``+test=workload``)
+Line coverage                     90%             99.3% (1,012 of 1,019 lines)
+Branch coverage                   90%             98.0% (449 of 458 branches)
+Mutants caught, all modules       26 of 30        93.3% (28 of 30), one more proved equivalent
+Mutants caught, control logic     14 of 20        100% (20 of 20), one set aside
+================================  ==============  =====================================================
+
+The lines and branches left uncovered are those of release 1.0. The two
+surviving mutants are the two of section 7, and the testbench cannot catch
+either at 16 lanes. No mutant of the draw lies in the logic added by release
+1.3, which the variants above cover instead. The variant that gives the next
+result word the head entry's count is caught by ``+test=result_full`` alone,
+because only there are results taken back to back while neighbouring CUs
+differ in their candidate count.
