@@ -43,7 +43,7 @@ SYNTH_SDC    = constraints/sgpm_func.sdc
 RTL_FILES    = rtl/sgpm_pkg.sv $(filter-out rtl/sgpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth equiv sta tools-force
+.PHONY: synth equiv sta tools-force compare-netlists
 
 synth: $(SYNTH_DIR)/sgpm.v
 
@@ -149,3 +149,22 @@ sta: $(SYNTH_DIR)/sgpm.v
 	    $(STA_RUN) > $(STA_DIR)/$$mode.log 2>&1 || { tail -20 $(STA_DIR)/$$mode.log; exit 1; }; \
 	  cat $(STA_DIR)/$$mode/summary.rpt; \
 	done
+
+# ============================================================================
+# Compare points of two netlists
+# ============================================================================
+
+# Register by register, with COMPARE_OLD as golden and COMPARE_NEW as
+# candidate. A functional change must make them differ, so the exit code of
+# 1 is the expected one; the report lists the points that differ and the
+# registers without a partner. Any other code fails.
+COMPARE_DIR ?= build/compare
+
+compare-netlists:
+	rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)/in
+	cp $(COMPARE_OLD) $(COMPARE_DIR)/in/old.v
+	cp $(COMPARE_NEW) $(COMPARE_DIR)/in/new.v
+	cd $$(realpath $(COMPARE_DIR)) && eqcheck in/old.v in/new.v --top sgpm $(addprefix --lib ,$(SS_LIBS)) --paired \
+	  --clock clk --clock hclk --const scan_en=0 --report report.json --log eqcheck_detail.log --threads $(THREADS) \
+	  --wall 1800 > eqcheck.log 2>&1; status=$$?; head -8 eqcheck.log; \
+	  if [ $$status -ne 1 ]; then echo "compare: FAIL, the checker ended with $$status, not with a difference"; exit 1; fi
