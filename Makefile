@@ -357,3 +357,4 @@ include flow/checks.mk
 include flow/ci.mk
 include eco/eco.mk
 include grade/grade.mk
+include eco/r13/r13.mk
