@@ -301,12 +301,14 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 SIGNOFF_CONFIG = signoff/sgpm.toml
 
 # The project's own checks run on the final layout beside the command, for
-# release 1.0, then for the ECO of release 1.1 and for the 1.1 GHz grade
+# release 1.0, then for the ECO of release 1.1, the 1.1 GHz grade and the
+# functional ECO of release 1.3
 signoff: gds final views check-floorplan
 	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) eco-r13-signoff
 
 # Margins by path class: the worst endpoints of the last sign-off run, and
 # the worst paths from and to the macros at each corner

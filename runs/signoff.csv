@@ -44,3 +44,18 @@ sgpm_eco,setup_slack_ns,0.033421
 sgpm_eco,synth_cells,37818
 sgpm_eco,timed_endpoints,52339
 sgpm_eco,wire_length_um,426469
+sgpm_r13,bench_ctu_cycles,8642
+sgpm_r13,bench_latency_max,16
+sgpm_r13,cell_area_um2,8192.41
+sgpm_r13,core_area_um2,44226.2
+sgpm_r13,die_area_um2,46088.7
+sgpm_r13,excepted_endpoints,716
+sgpm_r13,exceptions,12
+sgpm_r13,hold_slack_ns,0.008978
+sgpm_r13,max_delays_ns,1
+sgpm_r13,period_ns,1
+sgpm_r13,power_mw,77.4232
+sgpm_r13,setup_slack_ns,0.033384
+sgpm_r13,synth_cells,37953
+sgpm_r13,timed_endpoints,52435
+sgpm_r13,wire_length_um,431785

@@ -20,7 +20,7 @@ R13_PATCHES  = $(sort $(wildcard eco/r13/*.patch))
 R13_START    = $(LAYOUT_DIR)/6_final
 
 .PHONY: eco-r13 eco-r13-src eco-r13-synth eco-r13-place eco-r13-layout eco-r13-scan-sim eco-r13-xcheck eco-r13-vt-share \
-  eco-r13-check-floorplan eco-r13-checks eco-r13-signoff update-r13-views eco-r13-picture ci-r13-sources ci-r13-early
+  eco-r13-check-floorplan eco-r13-checks eco-r13-signoff update-r13-views eco-r13-picture eco-r13-ports ci-r13-sources ci-r13-early
 
 ifndef R13_SUBMAKE
 
@@ -167,6 +167,20 @@ eco-r13-checks: eco-r13
 	$(MAKE) --no-print-directory eco-r13-check-floorplan
 	$(R13_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(R13_REPORTS)/clock_6_final.$$corner.rpt; done
+
+# Margins of the result ports and ahb_hrdata[8] on the 1.0 layout and on the
+# ECO's, both under release 1.1's constraints, one corner a session
+R13_PORTS = $(R13_REPORTS)/port_margins.rpt
+
+eco-r13-ports: eco-r13
+	@rm -f $(R13_PORTS).new
+	@for layout in $(R13_START) $(R13_LAYOUT)/6_final; do for corner in slow fast; do \
+	  echo "# $$layout" >> $(R13_PORTS).new; \
+	  MARGIN_DB=$$layout.odb MARGIN_SPEF=$$layout.$$corner.spef MARGIN_CORNER=$$corner MARGIN_SDC_DIR=$(R13_SRC)/constraints \
+	    MARGIN_REPORT=$(R13_PORTS).new $(PNR_RUN) eco/r13/port_margins.tcl > $(R13_LOGS)/port_margins.log 2>&1 \
+	    || { tail -20 $(R13_LOGS)/port_margins.log; exit 1; }; \
+	done; done
+	@mv -f $(R13_PORTS).new $(R13_PORTS) && cat $(R13_PORTS)
 
 R13_CONFIG = signoff/sgpm_r13.toml
 
