@@ -256,6 +256,94 @@ given in the following table. Neither touches the limits of the grade.
      - The grade's sign-off, port budgets at SS (+31.7 ps), and
        ``make grade-paths``. ``+test=result_full`` on the unchanged RTL.
 
+Review of the release 1.3 ECO
+=============================
+
+The plan of release 1.3 (SGPM Search Engine Specification, section "Release
+1.3: candidate count and revision") was read against the released RTL, the
+interface, the scan table and the sign-off's frozen check, for faults at
+limits, resets, mode changes and budgets. The findings are given in the
+following table. None touches the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Widening the header entry from 9 to 12 bits renames the header flops,
+       which are named by flat bit index: entry 1's ``y8[0]`` is
+       ``u_select.header[9]`` in 1.0 and a field of entry 0 after the change.
+       Copying cones by register name would then give 63 of the 72 header
+       flops a new function.
+     - serious
+     - A separate array of counts beside the header entries. Before any
+       copy, every register common to both netlists is shown to keep its name
+       and next-state function.
+     - Run record "The functional ECO of release 1.3", compare points: all
+       12,348 registers of 1.0 kept their names and functions, by simulation
+       and by the register-by-register equivalence run. The ECO's sign-off,
+       equiv and rtl.
+   * - E2
+     - A count flop placed by distance takes ``entry_clk`` of the ranked flops
+       beside it, which pulses only at ``cu_done``, 17 or more cycles after
+       ``rh_push``. The count never loads and bits 63:61 keep their power-up
+       or scan value.
+     - serious
+     - Each count flop takes the clock net of its own entry's first header
+       flop, found by name (``--clock-rule`` of ``eco/r13/eco_patch.py``),
+       which fails if the two differ in the patched netlist.
+     - The ECO bench (bits 63:61 of every result) in the sign-off's gatesim
+       on the final netlist, 22 of 22, and equiv.
+   * - E3
+     - ``ahb_hrdata`` is combinational from the read multiplexer, so REVISION
+       changes only the output ``ahb_hrdata[8]``, in no register's cone. A
+       copy of register cones leaves CONFIG at 0x00000010.
+     - serious
+     - Every differing compare point is patched, output ports included. The
+       port buffer of ``ahb_hrdata[8]`` is kept and the gate ahead of it
+       replaced.
+     - Compare points (``ahb_hrdata[8]`` listed). The ECO bench's CONFIG
+       read in the first ``hclk`` cycle after ``hresetn`` and later, and the
+       four-state reset check on the ECO netlist (CONFIG 0x00000110).
+   * - E4
+     - The copied cones take over the data pins of ``res_data[63:61]``, so
+       the gates that held them at 0 lose their loads and are swept. The
+       frozen placement item counts every removed start cell, so frozen and a
+       ``cells_removed`` goal of 0 fail.
+     - serious
+     - The four swept gates stand under ``except`` with their reason, and
+       ``cells_removed`` is bounded at 4. The frozen check does not count
+       the 612 fill cells taken out under the new cells.
+     - The ECO's sign-off: frozen 8 of 8, goals 8 of 8 (removed 4).
+   * - E5
+     - 24 count flops placed together go into the nearest chain, which grows
+       from 813 to 837 flops. The floorplan and scan check fails on chains of
+       one clock that differ by more than one flop, and an odd addition flips
+       a chain's inversion.
+     - serious
+     - The new flops are spread so that the ``clk`` chains stay within one
+       flop of each other, and the ECO writes its own scan report from the
+       traced chains.
+     - The scan shift check on the ECO layout (chains 0 to 2 at 815
+       inverted, 3 to 14 at 814 true) and the floorplan and scan check
+       (814 to 815). Integration notes, section "Release 1.3".
+   * - E6
+     - The copied cone of ``res_data[63:61]`` can duplicate the handshake and
+       ``out_load`` logic on the ``res_ready`` input path (+73.8 ps at SS in
+       1.0), sized only by synthesis.
+     - minor
+     - The copy reuses every existing net of equal function, and setup is
+       repaired on the new cells with every start cell held. The copy as
+       synthesised missed by 22.7 ps at global route and closed at +61.8 ps.
+     - The ECO's sign-off, port input at SS +68.2 ps, and
+       ``make eco-r13-ports`` (``res_ready`` +64.8 ps on the flow's
+       extraction). ``+test=result_full`` on the patched RTL and netlist.
+
 Figures rechecked
 =================
 

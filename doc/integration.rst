@@ -167,6 +167,63 @@ Constraints                           ``build/grade/src/constraints``
 ``sgpm.sdc``                          ``build/grade/views/sgpm.sdc``
 ====================================  ==========================================
 
+Release 1.3
+===========
+
+Release 1.3 is a functional ECO on the final layout of release 1.0 under
+release 1.1's constraints, built by ``make eco-r13`` into ``build/eco_r13``.
+Its figures come from its whole sign-off at commit b02fcce with the fixes of
+run record "The functional ECO of release 1.3". What differs for the
+integrator is the following:
+
+* result bits 63:61 carry ``ncand`` - 1 of the CU's header (0 to 7), where
+  releases 1.0 to 1.2 return 0. A mode-decision stage that compares whole
+  result words must take the new bits, or mask them for the older
+  releases,
+* CONFIG bits 11:8 hold REVISION, 1 in this release and 0 before, so CONFIG
+  reads 0x00000110 at 16 lanes. Software tells the releases apart by it,
+* the abstract is the same. ``views/r13/sgpm.lef`` equals ``views/sgpm.lef``
+  byte for byte: outline, pins, layers, shapes and obstructions, and the
+  frozen check holds the pins, their order, the outline and every start cell
+  to the 1.0 final layout,
+* the timing views are ``views/r13/sgpm.slow.lib`` and ``sgpm.fast.lib``. The
+  arcs move by at most a few ps. The setup need of ``res_ready`` rises from
+  155.9 to 161.4 ps in the SS view and from 83.5 to 88.8 ps in the FF view,
+  because the count selection adds loads to its decodes, and the slowest
+  clock to output of ``res_data`` goes from 436.6 to 437.6 ps at SS. Both
+  stay within the 500 ps budgets,
+* the scan chains are 24 flops longer in all, as given in the following
+  table. Six chains change their inversion, so the test program must take
+  the new lengths and polarities,
+* power (77.42 mW on the workload at TT) and the static drop (1.50% on VDD,
+  1.26% on VSS) are those of 1.0 within 0.1 mW and 0.01%.
+
+==========  ========  =======  ================
+Chain       Clock     Flops    Shifted data
+==========  ========  =======  ================
+0 to 2      ``clk``   815      inverted
+3 to 8      ``clk``   814      true
+9 to 14     ``clk``   814      true
+15          ``hclk``  73       inverted
+==========  ========  =======  ================
+
+Chains 3 to 8 held 813 flops and inverted in 1.0. The files of release 1.3
+are given in the following table.
+
+====================================  ==============================================
+File                                  Release 1.3
+====================================  ==============================================
+GDS, final netlist, SPEF              ``build/eco_r13/layout``, ``build/eco_r13/views``
+``sgpm.lef``                          ``views/r13/sgpm.lef``, equal to 1.0's
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/r13/``
+Constraints                           ``build/eco_r13/src/constraints``, as 1.1
+``sgpm.sdc``                          ``build/eco_r13/views/sgpm.sdc``
+Scan chains                           ``build/eco_r13/layout/reports/scan_chains.rpt``
+====================================  ==============================================
+
+The 1.1 GHz grade keeps the function of release 1.2, so its result bits
+63:61 and its REVISION read 0.
+
 Clocks
 ======
 

@@ -727,3 +727,31 @@ of each other. Setup is repaired on the new cells with every start cell and
 net held, and hold on the new links is padded with delay cells to the flow's
 10 ps target. Only the nets whose pins changed are rerouted. Fill, GDS and
 the views come from the flow's own final stages.
+
+Figures
+-------
+
+The main figures of release 1.3 are given in the following table, from its
+whole sign-off at commit b02fcce with the fixes of run record "The
+functional ECO of release 1.3", against the 1.0 layout under release 1.1's
+constraints.
+
+===================================  ==================  =================  =========
+Figure                               Release 1.3         1.0 layout         Limit
+===================================  ==================  =================  =========
+Compare points that differ           4, and 24 new                          
+                                     registers
+Cells added / removed                111 / 4                                150 / 4
+Cells resized / moved                0 / 0                                  0 / 0
+Nets rerouted                        197                                    250
+Setup at SS, func                    +33.4 ps            +33.4 ps           0
+Port input at SS (``res_ready``)     +68.2 ps            +73.8 ps           0
+Hold at FF                           +9.0 ps             +9.0 ps            0
+Placed standard cells                49,773              49,666             100,000
+Power, TT, workload                  77.42 mW            77.43 mW           estimate
+Static drop per rail, TT             1.50% (VDD)         1.50% (VDD)        2%
+Scan chains on ``clk``               814 to 815          812 to 813         one apart
+===================================  ==================  =================  =========
+
+The limits of the first rows are the ECO's own goals in its sign-off
+configuration, set from the estimate of the change above.
