@@ -25,3 +25,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-22,release-1.2-signoff-1.0,signoff,33.4,0.0,9.0,0,0,8176.0,59da9ab
 2026-12-22,release-1.2-grade-signoff,signoff,23.0,0.0,8.8,0,0,8274.6,59da9ab
 2026-12-22,release-1.2-grade-release,signoff,23.0,0.0,8.8,0,0,8274.6,59da9ab
+2026-12-23,r13-new-ends-grt-as-copied,global_route,-22.7,,-2.7,,,,b02fcce
+2026-12-23,r13-new-ends-grt-repaired,global_route,61.8,,14.7,,0,,b02fcce
+2026-12-23,r13-first-signoff-unescaped-names,signoff,33.4,,-0.4,,0,8192.4,b02fcce
+2026-12-23,r13-signoff,signoff,33.4,0.0,9.0,0,0,8192.4,69aaaee
