@@ -156,7 +156,9 @@ Before and after
 ================
 
 The main figures are compared with the 1.0 layout under release 1.1's
-constraints in the following table, from the sign-off of release 1.1
+constraints in the following table. Chains 0 to 2 keep their inversion at
+815 flops, and chains 3 to 8 become true at 814. The figures come from the
+sign-off of release 1.1
 (``build/signoff/sgpm_eco``) and run 2 above (``scripts/compare_runs.py``).
 
 ===================================  ===================  ===================
@@ -181,7 +183,8 @@ Power, TT, workload                  77.43 mW             77.42 mW
 Static drop VDD / VSS                1.50% / 1.26%        1.50% / 1.26%
 ``clk`` skew / port skew, SS         30.1 / 8.5 ps        30.5 / 9.0 ps
 Clock slew at TT, worst              31.1 ps              35.6 ps
-Scan chains on ``clk``               813 (0-8), 812       815 (0-2), 814
+Scan chains 0-8 on ``clk``           813, inverted        815 / 814 (3-8)
+Scan chains 9-14 on ``clk``          812, true            814, true
 Sign-off run time                    903 s (clean run)    815 s
 ===================================  ===================  ===================
 
@@ -202,6 +205,106 @@ Group, func, setup / hold    1.0 layout        Release 1.3
 
 The ``res_ready`` margin lost 6 ps to the loads that the count selection adds
 to the read-pointer decodes. Every other class moved by under 5 ps.
+
+Margins by class
+================
+
+The worst slack of every class in each mode and corner, as
+``scripts/compare_runs.py --before build/signoff/sgpm_eco --after
+build/signoff/sgpm_r13`` printed it, in ps::
+
+    worst slack in ps by class, build/signoff/sgpm_eco -> build/signoff/sgpm_r13
+      check                class                     before     after
+      setup func SS        port input                  73.8      68.2
+      setup func SS        port output                150.1     150.4
+      setup func SS        macro write                227.2     227.6
+      setup func SS        crossing                   181.0     180.9
+      setup func SS        register to register        33.4      33.4
+      setup func SS        scan                       179.9     175.0
+      setup func TT        port input                 183.1     178.1
+      setup func TT        port output                234.5     234.2
+      setup func TT        macro read                 611.7     612.0
+      setup func TT        macro write                460.6     460.8
+      setup func TT        crossing                   434.2     434.2
+      setup func TT        register to register       304.5     304.5
+      setup func TT        scan                       259.8     255.7
+      setup func FF        port input                 242.5     236.8
+      setup func FF        port output                278.9     279.1
+      setup func FF        macro read                 572.7     572.8
+      setup func FF        macro write                581.1     581.2
+      setup func FF        crossing                   574.9     574.9
+      setup func FF        register to register       445.6     446.1
+      setup func FF        scan                       305.8     303.0
+      setup shift SS       port to port                81.7      80.6
+      setup shift SS       port input                 290.8     289.0
+      setup shift SS       port output               8488.0    8487.0
+      setup shift SS       macro write               9227.2    9227.6
+      setup shift SS       crossing                   824.0     824.0
+      setup shift SS       register to register      9033.4    9033.4
+      setup shift SS       scan                      9179.9    9175.0
+      setup shift TT       port to port               191.0     190.3
+      setup shift TT       port input                 511.2     510.1
+      setup shift TT       port output               8648.7    8648.2
+      setup shift TT       macro read                9611.7    9612.0
+      setup shift TT       macro write               9460.6    9460.8
+      setup shift TT       crossing                   881.3     881.3
+      setup shift TT       register to register      9304.5    9304.5
+      setup shift TT       scan                      9259.8    9255.7
+      setup shift FF       port to port               254.2     253.8
+      setup shift FF       port input                 632.7     631.8
+      setup shift FF       port output               8738.3    8738.0
+      setup shift FF       macro read                9572.7    9572.8
+      setup shift FF       macro write               9581.1    9581.2
+      setup shift FF       crossing                   911.6     911.6
+      setup shift FF       register to register      9445.6    9446.1
+      setup shift FF       scan                      9305.8    9303.0
+      hold func SS         port input                  37.0      37.0
+      hold func SS         port output                108.6     108.6
+      hold func SS         macro read                 148.0     147.5
+      hold func SS         macro write                 64.3      64.3
+      hold func SS         crossing                   130.4     130.0
+      hold func SS         register to register        27.5      27.4
+      hold func SS         scan                        22.7      22.6
+      hold func TT         port input                  18.6      18.6
+      hold func TT         port output                 71.7      71.7
+      hold func TT         macro read                 154.8     154.5
+      hold func TT         macro write                 30.2      30.2
+      hold func TT         crossing                    91.0      90.7
+      hold func TT         register to register        17.1      17.1
+      hold func TT         scan                        15.1      15.1
+      hold func FF         port input                   9.0       9.1
+      hold func FF         port output                 50.3      50.3
+      hold func FF         macro write                 10.3      10.3
+      hold func FF         crossing                    67.2      67.0
+      hold func FF         register to register         9.2       9.2
+      hold func FF         scan                         9.4       9.0
+      hold shift SS        port input                  37.0      37.0
+      hold shift SS        port output                108.6     108.6
+      hold shift SS        macro read                 148.0     147.5
+      hold shift SS        macro write                 64.3      64.3
+      hold shift SS        crossing                   130.4     130.0
+      hold shift SS        register to register        27.5      27.4
+      hold shift SS        scan                        22.7      22.6
+      hold shift TT        port input                  18.6      18.6
+      hold shift TT        port output                 71.7      71.7
+      hold shift TT        macro read                 154.8     154.5
+      hold shift TT        macro write                 30.2      30.2
+      hold shift TT        crossing                    91.0      90.7
+      hold shift TT        register to register        17.1      17.1
+      hold shift TT        scan                        15.1      15.1
+      hold shift FF        port input                   9.0       9.1
+      hold shift FF        port output                 50.3      50.3
+      hold shift FF        macro write                 10.3      10.3
+      hold shift FF        crossing                    67.2      67.0
+
+The grade's database
+====================
+
+The patch step alone was run with the grade's final netlist and DEF as its
+target (``build/grade/layout``): the same 28 points, 94 cells to add and 35
+nets reused, and the port buffer of ``ahb_hrdata[8]`` found under its own
+name there (``output3960``). The layout stages were not run on the grade,
+which keeps release 1.2's function.
 
 Not checked
 ===========
