@@ -32,3 +32,6 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,release-1.3-signoff-1.0,signoff,33.4,0.0,9.0,0,0,8176.0,6505c47
 2026-12-23,release-1.3-signoff-r13,signoff,33.4,0.0,9.0,0,0,8192.4,6505c47
 2026-12-23,release-1.3-r13-release,signoff,33.4,0.0,9.0,0,0,8192.4,6505c47
+2026-12-23,release-1.3-rerun-signoff-1.0,signoff,33.4,0.0,9.0,0,0,8176.0,47be96e
+2026-12-23,release-1.3-rerun-signoff-r13,signoff,33.4,0.0,9.0,0,0,8192.4,47be96e
+2026-12-23,release-1.3-rerun-r13-release,signoff,33.4,0.0,9.0,0,0,8192.4,47be96e
