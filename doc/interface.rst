@@ -210,7 +210,7 @@ result beat is given in the following table.
 =====  ============================================================
 Bits   Field
 =====  ============================================================
-63:61  ``ncand`` - 1 of the CU's header (release 1.3), 0 before
+63:61  ``ncand`` - 1 of the CU's header (from release 1.3), 0 before
 60     field error, some field of this CU's command was clamped
 59:58  size code after clamping (a size code of 3 is reported as 2)
 57:55  x8 after clamping
@@ -254,10 +254,15 @@ Release         REVISION  CONFIG at 16 lanes
 ==============  ========  ====================
 1.0, 1.1, 1.2   0         0x00000010
 1.3             1         0x00000110
+1.4             2         0x00000210
 ==============  ========  ====================
 
 CONFIG is constant, so it reads the same value in the first ``hclk`` cycle
-after ``hresetn`` is released as later. The STATUS bits are given in the
+after ``hresetn`` is released as later. From release 1.4 each REVISION bit
+comes from a tie cell rather than from the RTL, so that a metal-only change of
+a later revision can set it (SGPM Search Engine Specification, section
+"Release 1.4: a new base with spare cells"). Release 1.4 returns result bits
+63:61 as release 1.3 does. The STATUS bits are given in the
 following table.
 
 ===  ==========  ====================================================================

@@ -755,3 +755,113 @@ Scan chains on ``clk``               814 to 815          812 to 813         one 
 
 The limits of the first rows are the ECO's own goals in its sign-off
 configuration, set from the estimate of the change above.
+
+Release 1.4: a new base with spare cells
+========================================
+
+Change
+------
+
+Release 1.4 is a new base-layer revision of the block, laid out afresh from
+synthesis. It has release 1.3's function, one layout closed at 0.909 ns so
+that the same die serves the 1.1 GHz and the 1.0 GHz grades, and what a
+metal-only change after tape-out needs: islands of spare cells over the core
+and a REVISION field set by tie cells. Ports, pins, pin order, outline
+(254.016 x 181.44 um), the macros and their places, the M7 bands, the power
+grid, the modes, ``LANES`` 16, ``LATENCY`` (16) and the 22-cycle bound are
+those of 1.0, so its abstract takes the place of every earlier release.
+
+=====================  =================  =========  ===========================================
+Field                  Releases 1.0-1.2   1.3        Release 1.4
+=====================  =================  =========  ===========================================
+Result bits 63:61      0                  ``ncand``  ``ncand`` - 1, as in 1.3
+                                          - 1
+CONFIG bits 11:8       0                  1 (RTL     2, from tie cells that a metal change can
+                                          constant)  rewire
+Spare cells            none               none       39 islands of 13 cells
+=====================  =================  =========  ===========================================
+
+The 1.0 sources, bench, cases, constraints, flow results and views are not
+edited, and neither is release 1.3. Release 1.4 is a set of patches in
+``r14/`` on a copy of the sources: release 1.3's RTL, model, cases and bench
+patches first, then its own. ``make r14`` builds it into ``build/r14``.
+
+Spare-cell islands
+------------------
+
+An island is one instance of ``sgpm_spare``. It holds 13 cells of the kit,
+each instantiated by name, as given in the following table.
+
+==================  =====  ========================================================
+Cell                Count  Use in a later metal-only change
+==================  =====  ========================================================
+TIELOx1             1      drives every input of the island while the cells are unused
+DFFHQNx1            2      register; swapped for SDFHx1 by the flow and put on a chain
+INVx1               2      inversion, and the true output of a flop, which has only QN
+BUFx2               2      buffering and hold delay
+NAND2x1             2      two-input logic
+NOR2x1              1      two-input logic
+AOI22x1             1      AND-OR term of a multiplexer
+OAI22x1             1      OR-AND term
+XOR2x1              1      compare and parity
+==================  =====  ========================================================
+
+All are LVT, like the flops, and none is an xp size, which the flow never
+uses. Every input of an island is on the island's own TIELO net, so that an
+unused island draws no switching power and a change uses a cell by moving
+only its input and output nets. The two flops of an island are sinks of the
+ungated ``clk``; the two islands of the register block take ``hclk``. A flop
+is put on a scan chain by the flow like any other, so that using it changes
+only its D and Q nets.
+
+There are 39 islands, 507 cells, about 1% of the placed cells:
+
+- 29 on an even grid over the core, 7 columns by 5 rows at 35.67 x 35.42 um
+  pitch with each point at the centre of its grid cell, so that no place in
+  the core is more than 25.1 um from a grid point; a point that falls on a
+  macro is dropped;
+- one in each prediction group's channel and one in each gap between its
+  macro rows, below each macro column, which the grid misses (six);
+- one in the command unit, two in the register block (on ``hclk``) and one in
+  the result queue, where a small change is likeliest, each at the centre of
+  its unit's cells after global placement.
+
+The grid, channel and gap islands are instances ``g_spare[0]`` to
+``g_spare[34]`` of the top, and the unit islands are ``u_cmd.u_spare``,
+``u_regs.g_spare[0].u_spare``, ``u_regs.g_spare[1].u_spare`` and
+``u_select.u_spare``. A layout stage after global placement finds them by
+name, works out the places from the core and the macros of the database,
+and fails unless there is one island for each place. The scan stitch stage's
+sweep of unloaded single-input cells, and the floorplan check's count of
+buffers that drive nothing, pass over the island instances by name. Synthesis
+keeps every island cell and each island's tie net by instance, since it
+removes a register that can load only one constant even in a kept module.
+The spare flops make the ``clk`` chains about five flops longer, and the
+chains stay within one flop of each other.
+
+Revision from tie cells
+-----------------------
+
+``sgpm_rev_id`` drives each of the four REVISION bits from a TIEHIx1 and a
+TIELOx1 placed side by side, with the bit's net on one of them: at REVISION 2
+bit 9 is on its TIEHI and bits 8, 10 and 11 are on their TIELO. Synthesis
+would pass the tie cells' constants into the read multiplexer even with the
+cells kept, and leave the ties driving nothing, so the four nets between the
+ties and the multiplexer are kept as well as the cells. A netlist query on
+the synthesized and on the final netlist fails unless the cone of each of
+``ahb_hrdata[11:8]`` reads its own tie net. A later revision is set by a
+metal-only change that moves a bit's net from one tie of its pair to the
+other, which both lie beside it; no base layer changes.
+
+Layout
+------
+
+The layout runs from synthesis at 0.909 ns with the 1.1 GHz grade's
+constraints, on the frozen outline, which is taken as given rather than
+derived from the new cell area, and with 1.0's macro and pin placement. Release
+1.1's constraints at 1.0 ns are applied early on the placed database as well,
+because they bound ``rst_n`` in shift, which the grade's do not. The one
+database is signed off twice: at 1.1 GHz with the grade's limits and
+constraints, and at 1.0 GHz with the 1.0 limits and release 1.1's
+constraints, each with power and drop at its own clock. One set of views
+serves both.
