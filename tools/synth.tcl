@@ -59,6 +59,12 @@ set_clock_latency 0 [all_clocks]
 # Instantiated clock gates stay, also those that are always enabled.
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
+# Cells and nets that a release keeps by instance, from a file of its own
+# (SYNTH_KEEP); none for release 1.0
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+  source $::env(SYNTH_KEEP)
+}
+
 # ============================================================================
 # Synthesis
 # ============================================================================

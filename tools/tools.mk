@@ -40,8 +40,9 @@ SS_LIBS      = $(foreach vt,LVT RVT SLVT, \
 LANES       ?= 16
 SYNTH_DIR    = build/synth
 SYNTH_SDC    = constraints/sgpm_func.sdc
+SYNTH_KEEP  ?=
 RTL_FILES    = rtl/sgpm_pkg.sv $(filter-out rtl/sgpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) $(SYNTH_KEEP)
 
 .PHONY: synth equiv sta tools-force compare-netlists
 
@@ -56,7 +57,7 @@ $(SYNTH_DIR)/inputs.sha256: tools-force
 
 $(SYNTH_DIR)/sgpm.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages
-	$(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_KEEP=$(SYNTH_KEEP) $(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.rpt
