@@ -301,14 +301,15 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 SIGNOFF_CONFIG = signoff/sgpm.toml
 
 # The project's own checks run on the final layout beside the command, for
-# release 1.0, then for the ECO of release 1.1, the 1.1 GHz grade and the
-# functional ECO of release 1.3
+# release 1.0, then for the ECO of release 1.1, the 1.1 GHz grade, the
+# functional ECO of release 1.3 and the new base of release 1.4 at both grades
 signoff: gds final views check-floorplan
 	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
 	$(MAKE) eco-r13-signoff
+	$(MAKE) r14-signoff
 
 # Margins by path class: the worst endpoints of the last sign-off run, and
 # the worst paths from and to the macros at each corner
@@ -360,3 +361,4 @@ include flow/ci.mk
 include eco/eco.mk
 include grade/grade.mk
 include eco/r13/r13.mk
+include r14/r14.mk
