@@ -778,7 +778,7 @@ Result bits 63:61      0                  ``ncand``  ``ncand`` - 1, as in 1.3
                                           - 1
 CONFIG bits 11:8       0                  1 (RTL     2, from tie cells that a metal change can
                                           constant)  rewire
-Spare cells            none               none       39 islands of 13 cells
+Spare cells            none               none       41 islands of 13 cells
 =====================  =================  =========  ===========================================
 
 The 1.0 sources, bench, cases, constraints, flow results and views are not
@@ -814,12 +814,16 @@ ungated ``clk``; the two islands of the register block take ``hclk``. A flop
 is put on a scan chain by the flow like any other, so that using it changes
 only its D and Q nets.
 
-There are 39 islands, 507 cells, about 1% of the placed cells:
+There are 41 islands, 533 cells, about 1% of the placed cells:
 
-- 29 on an even grid over the core, 7 columns by 5 rows at 35.67 x 35.42 um
+- 31 on an even grid over the core, 7 columns by 5 rows at 35.67 x 35.42 um
   pitch with each point at the centre of its grid cell, so that no place in
-  the core is more than 25.1 um from a grid point; a point that falls on a
-  macro is dropped;
+  the core is more than 25.1 um from a grid point. A point that falls on a
+  macro moves to the nearest edge of the macro inside the core, 2.08 um past
+  it, and is dropped where another island's place is then within half a
+  pitch (17.5 um). Of the six points on the outer macro columns, the two on
+  their upper rows move above the macros and four are dropped beside the gap
+  islands;
 - one in each prediction group's channel and one in each gap between its
   macro rows, below each macro column, which the grid misses (six);
 - one in the command unit, two in the register block (on ``hclk``) and one in
@@ -827,7 +831,7 @@ There are 39 islands, 507 cells, about 1% of the placed cells:
   its unit's cells after global placement.
 
 The grid, channel and gap islands are instances ``g_spare[0]`` to
-``g_spare[34]`` of the top, and the unit islands are ``u_cmd.u_spare``,
+``g_spare[36]`` of the top, and the unit islands are ``u_cmd.u_spare``,
 ``u_regs.g_spare[0].u_spare``, ``u_regs.g_spare[1].u_spare`` and
 ``u_select.u_spare``. A layout stage after global placement finds them by
 name, works out the places from the core and the macros of the database,
