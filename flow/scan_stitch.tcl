@@ -207,6 +207,7 @@ if {$chain_index != $scan_chains} {
 # ============================================================================
 
 proc remove_unloaded {inst} {
+  if {[string match $::spare_pattern [$inst getName]]} return
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT"} continue
     set net [$iterm getNet]
@@ -311,7 +312,7 @@ foreach inst [concat $clock_gates [concat {*}[dict values $flops_of]]] {
 puts "scan enable: [llength $sinks] sinks, $moved reconnected"
 
 # The placer buffered scan_en while SE and SI hung on it, and those buffers
-# now drive nothing.
+# now drive nothing. Spare-cell islands drive nothing by design and stay.
 proc unloaded {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] ne "SIGNAL"} continue
@@ -324,6 +325,7 @@ proc unloaded {inst} {
 }
 set idle {}
 foreach inst [$block getInsts] {
+  if {[string match $spare_pattern [$inst getName]]} continue
   if {[llength [signal_inputs $inst]] == 1 && [unloaded $inst]} {
     lappend idle [$inst getName]
   }

@@ -138,6 +138,8 @@ set scan_out_buffer   BUFx2_ASAP7_75t_L
 set port_buffer       BUFx2_ASAP7_75t_R
 set scan_fanout       24
 set flop_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Spare-cell island cells by instance name, never swept as idle buffers
+set spare_pattern     *u_spare.*
 
 # ============================================================================
 # Clock tree and repair

@@ -564,8 +564,11 @@ class Checker:
             faults.append(f"{len(loose)} SE pins not on scan_en, such as {loose[0]}")
 
         # Buffers left behind by an earlier scan_en tree or tie
+        spare_pattern = self.settings.get("spare_pattern")
         idle = []
         for name in design.components:
+            if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern):
+                continue
             if single_input(name) is None:
                 continue
             outputs = [pin for pin, direction in pins_of(name).items() if direction == "OUTPUT"]
