@@ -67,40 +67,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc inside_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # ============================================================================
 # Places
 # ============================================================================
-
-# An even grid over the core, a point at the centre of each grid cell, so
-# that no place is more than half a diagonal from one; points on a macro go.
-set island_pitch 35.0
-set core_width  [expr {[$core xMax] - [$core xMin]}]
-set core_height [expr {[$core yMax] - [$core yMin]}]
-set columns [expr {max(1, round($core_width / [dbu $island_pitch]))}]
-set rows    [expr {max(1, round($core_height / [dbu $island_pitch]))}]
-set pitch_x [expr {double($core_width) / $columns}]
-set pitch_y [expr {double($core_height) / $rows}]
-set places {}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
-    set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
-    if {![inside_macro $x $y]} {
-      lappend places [list grid $x $y]
-    }
-  }
-}
-set grid_places [llength $places]
 
 # RAM columns and rows of the prediction groups
 set ram_columns [lsort -unique -integer -index 0 [lmap box $rams {list [lindex $box 0] [lindex $box 2]}]]
@@ -109,6 +78,7 @@ set group_channel_max [dbu 30.0]
 
 # A channel lies between two columns of a group; the gap between the macro
 # rows lies under each column and across the channel.
+set group_places {}
 set channels 0
 set gaps 0
 for {set index 0} {$index + 1 < [llength $ram_columns]} {incr index} {
@@ -119,16 +89,96 @@ for {set index 0} {$index + 1 < [llength $ram_columns]} {incr index} {
     set gap_bottom [lindex $ram_rows $row 1]
     set gap_top [lindex $ram_rows [expr {$row + 1}] 0]
     set gap_y [expr {($gap_bottom + $gap_top) / 2}]
-    lappend places [list gap [expr {($left_x1 + $left_x2) / 2}] $gap_y]
-    lappend places [list gap [expr {($right_x1 + $right_x2) / 2}] $gap_y]
+    lappend group_places [list gap [expr {($left_x1 + $left_x2) / 2}] $gap_y]
+    lappend group_places [list gap [expr {($right_x1 + $right_x2) / 2}] $gap_y]
     incr gaps 2
   }
   set bottom [lindex $ram_rows 0 0]
   set top [lindex $ram_rows end 1]
-  lappend places [list channel [expr {($left_x2 + $right_x1) / 2}] [expr {($bottom + $top) / 2}]]
+  lappend group_places [list channel [expr {($left_x2 + $right_x1) / 2}] [expr {($bottom + $top) / 2}]]
   incr channels
 }
-puts "islands: $grid_places grid places ($columns x $rows at [format %.2f [microns $pitch_x]] x [format %.2f [microns $pitch_y]] um), $channels channels, $gaps gaps"
+
+# An even grid over the core, a point at the centre of each grid cell, so
+# that no place is more than half a diagonal from one. A point on a macro
+# moves to the nearest edge of it that lies in the core, past the halo, and
+# goes where another place is then within half a pitch.
+set island_pitch 35.0
+set clearance [dbu [expr {$tap_halo + 1.0}]]
+set core_width  [expr {[$core xMax] - [$core xMin]}]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set columns [expr {max(1, round($core_width / [dbu $island_pitch]))}]
+set rows    [expr {max(1, round($core_height / [dbu $island_pitch]))}]
+set pitch_x [expr {double($core_width) / $columns}]
+set pitch_y [expr {double($core_height) / $rows}]
+
+proc macro_under {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc off_macro {x y box} {
+  lassign $box x1 y1 x2 y2
+  set best {}
+  foreach candidate [list [list [expr {$x1 - $::clearance}] $y] [list [expr {$x2 + $::clearance}] $y] \
+                          [list $x [expr {$y1 - $::clearance}]] [list $x [expr {$y2 + $::clearance}]]] {
+    lassign $candidate cx cy
+    if {$cx < [$::core xMin] || $cx > [$::core xMax] || $cy < [$::core yMin] || $cy > [$::core yMax]} continue
+    if {[macro_under $cx $cy] ne ""} continue
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $cx $cy]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+set grid_candidates {}
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set x [expr {round([$core xMin] + ($column + 0.5) * $pitch_x)}]
+    set y [expr {round([$core yMin] + ($row + 0.5) * $pitch_y)}]
+    set box [macro_under $x $y]
+    if {$box eq ""} {
+      lappend grid_candidates [list grid $x $y]
+    } else {
+      set moved [off_macro $x $y $box]
+      if {$moved ne ""} {
+        lappend grid_candidates [list moved {*}$moved]
+      }
+    }
+  }
+}
+set places {}
+set moved_places 0
+set dropped 0
+foreach candidate $grid_candidates {
+  lassign $candidate rule x y
+  if {$rule eq "moved"} {
+    set near 0
+    foreach other [concat $grid_candidates $group_places] {
+      lassign $other other_rule other_x other_y
+      if {$other_rule eq "moved"} continue
+      if {hypot($other_x - $x, $other_y - $y) < $island_pitch * [dbu 1.0] / 2} {
+        set near 1
+      }
+    }
+    if {$near} {
+      incr dropped
+      continue
+    }
+    incr moved_places
+  }
+  lappend places [list $rule $x $y]
+}
+set grid_places [llength $places]
+set places [concat $places $group_places]
+puts "islands: $grid_places grid places ($columns x $rows at [format %.2f [microns $pitch_x]] x [format %.2f [microns $pitch_y]] um, $moved_places moved off a macro, $dropped dropped), $channels channels, $gaps gaps"
 
 if {[llength $places] != [llength $top_islands]} {
   fail "[llength $places] places for [llength $top_islands] islands at the top"
