@@ -27,7 +27,7 @@ R14_CONFIG_1000 = signoff/sgpm_r14_1000.toml
 
 .PHONY: r14 r14-stage r14-src r14-synth r14-place r14-route r14-layout r14-check-floorplan r14-scan-sim r14-xcheck r14-vt-share \
   r14-own-checks r14-checks r14-signoff r14-signoff-1100 r14-signoff-1000 update-r14-views r14-picture \
-  r14-island-map r14-spare-count r14-tie-query ci-r14-sources ci-r14-early
+  r14-island-map r14-spare-count r14-tie-query r14-own-selftest update-r14-island-map ci-r14-sources ci-r14-early
 
 ifndef R14_SUBMAKE
 
@@ -119,11 +119,50 @@ r14-check-floorplan: r14-src
 	$(PYTHON) scripts/check_floorplan.py --placed $(R14_LAYOUT)/3_4_place_dp.def --swapped $(R14_LAYOUT)/3_1_scan_swap.def \
 	  --settings $(R14_SRC)/flow/settings.tcl --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --report $(R14_REPORTS)/check_floorplan.rpt
 
+# Spare cells and REVISION ties in the synthesized and the final netlist, and
+# the island map of the final layout
+R14_OWN = $(R14_CHECKS)/own
+
+r14-spare-count: r14-synth
+	@mkdir -p $(R14_OWN)
+	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/spare_count_synth.rpt count --netlist $(R14_SYNTH)/sgpm.v
+	@test -f $(R14_LAYOUT)/6_final.v || { echo "r14: FAIL, no final netlist in $(R14_LAYOUT)"; exit 1; }
+	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/spare_count_final.rpt count --netlist $(R14_LAYOUT)/6_final.v
+
+r14-tie-query: r14-synth
+	@mkdir -p $(R14_OWN)
+	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/tie_query_synth.rpt ties --netlist $(R14_SYNTH)/sgpm.v
+	@test -f $(R14_LAYOUT)/6_final.v || { echo "r14: FAIL, no final netlist in $(R14_LAYOUT)"; exit 1; }
+	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/tie_query_final.rpt ties --netlist $(R14_LAYOUT)/6_final.v
+
+R14_MAP_DEF  ?= $(R14_LAYOUT)/6_final.def
+R14_MAP_ARGS = --def $(R14_MAP_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings $(R14_SRC)/flow/settings.tcl
+
+r14-island-map: r14-src
+	@test -f $(R14_MAP_DEF) || { echo "r14: FAIL, no layout $(R14_MAP_DEF)"; exit 1; }
+	@mkdir -p $(R14_OWN)
+	$(PYTHON) r14/island_map.py $(R14_MAP_ARGS) --chains $(R14_REPORTS)/scan_chains.rpt --report $(R14_OWN)/island_map.rpt \
+	  --rst $(R14_OWN)/islands.rst
+	@tail -4 $(R14_OWN)/island_map.rpt
+
+r14-own-checks: r14-spare-count r14-tie-query r14-island-map
+
+# Each own check on a broken input: the hand-written netlist, and the layout
+# without one island cell
+r14-own-selftest: r14-src
+	@test -f $(R14_MAP_DEF) || { echo "r14: FAIL, no layout $(R14_MAP_DEF)"; exit 1; }
+	$(PYTHON) r14/spare_check.py --selftest
+	$(PYTHON) r14/island_map.py $(R14_MAP_ARGS) --selftest
+
+# The island map as the integration notes include it
+update-r14-island-map: r14-island-map
+	cp $(R14_OWN)/islands.rst doc/islands_r14.rst
+
 # ============================================================================
 # Sign-off at both grades on one database
 # ============================================================================
 
-r14-checks: r14 r14-check-floorplan
+r14-checks: r14 r14-check-floorplan r14-own-checks
 	$(R14_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(R14_REPORTS)/clock_6_final.$$corner.rpt; done
 
@@ -161,11 +200,16 @@ ci-r14-sources: r14-src
 
 # Both grades' constraints on the placed database of the new base, before
 # any routing: the grade's, with which it is closed, and release 1.1's at
-# 1.0 ns, which bound rst_n in shift as well
+# 1.0 ns, which bound rst_n in shift as well. Then the spare checks on the
+# synthesized netlist and the island map on the placed layout.
 ci-r14-early: r14-src
 	$(R14_MAKE) $(R14_LAYOUT)/3_4_place_dp.odb
 	$(SIGNOFF) run $(R14_CONFIG) --early $(R14_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_r14_early
 	$(SIGNOFF) run $(R14_CONFIG_1000) --early $(R14_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_r14_early_1000
+	@mkdir -p $(R14_OWN)
+	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/spare_count_synth.rpt count --netlist $(R14_SYNTH)/sgpm.v
+	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/tie_query_synth.rpt ties --netlist $(R14_SYNTH)/sgpm.v
+	$(MAKE) --no-print-directory r14-island-map r14-own-selftest R14_MAP_DEF=$(R14_LAYOUT)/3_4_place_dp.def
 
 endif
 

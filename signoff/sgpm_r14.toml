@@ -220,3 +220,12 @@ patch   = "tests/faults/rvt_to_slvt.patch"
 command = "make r14-vt-share"
 says    = "against a limit of 25%: FAIL"
 needs   = ["build/r14/layout/6_final.odb"]
+
+# Synthesis without the island cells kept by instance removes the spare
+# flops and the unloaded gates
+[[fault]]
+name    = "spare_cells_unkept"
+patch   = "tests/faults/r14_spare_cells_unkept.patch"
+command = "make r14-spare-count"
+says    = "533 expected"
+needs   = ["build/r14/synth/sgpm.v", "build/r14/synth/inputs.sha256", "build/r14/layout/6_final.v"]
