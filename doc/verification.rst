@@ -513,3 +513,163 @@ either at 16 lanes. No mutant of the draw lies in the logic added by release
 result word the head entry's count is caught by ``+test=result_full`` alone,
 because only there are results taken back to back while neighbouring CUs
 differ in their candidate count.
+
+Release 1.4 bench
+=================
+
+In release 1.4 CONFIG bits 11:8 read REVISION = 2, and each REVISION bit is
+driven by a tie cell of the kit (TIEHIx1 or TIELOx1) in ``sgpm_rev_id``.
+Results keep ``ncand`` - 1 in bits 63:61 as in release 1.3. The spare-cell
+islands (``sgpm_spare``) contain kit cells only, with every input on a TIELO,
+and have no function. The release 1.4 testbench is a patch
+(``r14/bench.patch``) applied after ``eco/r13/bench.patch`` in the copy of the
+sources that ``make r14-src`` builds under ``build/r14/src``. The sign-off
+configuration ``signoff/sgpm_r14.toml`` runs it with the plusargs of section
+4.2.
+
+Checks
+------
+
+The patch changes the two constants of the release 1.3 testbench given in the
+following table, and every check of section 8.2 stays as it is.
+
+============  ==================================  ==============================
+Constant      Release 1.3                         Release 1.4
+============  ==================================  ==============================
+REVISION      1                                   2
+CASE_DIR      ``build/eco_r13/src/tests/cases/``  ``build/r14/src/tests/cases/``
+============  ==================================  ==============================
+
+CONFIG is therefore expected as 0x00000210 at 16 lanes in the read whose
+address phase is the first ``hclk`` cycle with ``hresetn`` high, after the
+start and at the end of every run, in the reads of ``+test=registers`` and
+after the fabric reset in ``+test=fabric_reset``. The release 1.4 copy applies
+the same case patch as release 1.3, and its case files are equal to those of
+``build/eco_r13/src``. The runs read them from their own copy, so they no
+longer depend on ``make eco-r13-src``. The check of result bits 63:61, the
+counts of results with one and eight candidates and the result after a core
+reset are unchanged. The ``ncand seen`` line of each of the eleven runs gave
+exactly the counts of the table in section 8.2.
+
+Sign-off figures
+----------------
+
+The sign-off's function checks on ``signoff/sgpm_r14.toml`` (``signoff run
+signoff/sgpm_r14.toml --only design,bench,coverage,mutants -j 4``, output in
+``build/signoff/verif_r14``) gave the figures in the following table.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Design                            every item      14 of 14 items pass
+Testbench, RTL                    every run       11 of 11 runs pass, 0.67 s of simulation
+Cycles per CTU                    16,000          8,642 (``+test=workload``)
+LATENCY                           22              16 in every run
+Line coverage                     90%             99.3% (1,013 of 1,020 lines)
+Branch coverage                   90%             98.0% (451 of 460 branches)
+Mutants caught, all modules       26 of 30        93.3% (28 of 30), one more proved equivalent
+Mutants caught, control logic     14 of 20        100% (20 of 20), one set aside
+================================  ==============  =====================================================
+
+The lines and branches left uncovered are those of release 1.0, in
+``sgpm_gpm_weight`` and ``sgpm_pred``. The mutant proved equivalent inverts a
+bit of a base row register of the weight unit, and the control mutant set
+aside inverts the core reset value of ``base_valid`` in the same unit. No
+mutant of the draw lies in ``sgpm_rev_id``, ``sgpm_spare`` or the CONFIG path
+of ``sgpm_regs``, which the negative runs below cover instead. The gate-level
+simulation was not run, because release 1.4 has no synthesized or final
+netlist yet.
+
+Surviving mutants
+-----------------
+
+The two survivors are those of releases 1.0 and 1.3 (section 7), and no test
+within the rules of the testbench can catch either.
+
+* ``sgpm_latency_check.sv`` line 50 inverts bit 7 of the time-stamp counter
+  ``now`` at the input of its increment. The counter then steps by 0x81, so
+  an age of an even count of cycles is still measured correctly. Every
+  latency is 16 at 16 lanes, because the pipeline after the issue point never
+  stalls. The bound assertion would fail at the first odd age, but mutants run
+  without assertions. Only the latency of 17 at 8 lanes shows it, and the
+  testbench must not override ``LANES``.
+* ``sgpm_pred.sv`` line 69 holds bit 5 of the negative angle of modes 35 to 49
+  at 1 in the slot order (``order_next``). These angles lie between -29 and
+  -1, whose 7-bit codes have bit 5 set already, and the slot order uses only
+  the sign. No output changes for any input, but the proof did not finish in
+  the time the command allows.
+
+Coverage exclusions
+-------------------
+
+``signoff/sgpm_r14.toml`` has no coverage exclusion. A first run of the same
+checks, with exclusions of ``sgpm_spare`` and ``sgpm_rev_id``, failed coverage
+with ``exclude/sgpm_spare: this exclusion matches 0 points``, because a module
+of kit-cell instances alone gives no coverage point. The
+exclusion of ``sgpm_rev_id`` matched its tie select (line 26), which every run
+reaches in both arms, because bit 1 takes the TIEHI and bits 0, 2 and 3 the
+TIELO. A coverage run without either exclusion, from a copy of the
+configuration (output in ``build/signoff/verif_r14_noexclude``), passed with
+the coverage figures of the table above. Both entries were then removed.
+
+Negative runs
+-------------
+
+Each broken input was a scratch copy of the release 1.4 RTL under
+``build/signoff/tmp``, run by the sign-off with ``--only bench`` from a copy of
+the configuration that differs only in its design file. The sign-off's build
+of the testbench ends a run at its first ``$error``, so each run gives one
+message. The results are given in the following table.
+
+==============================================  ========  ==========================================================
+Input                                           Failed    Message
+==============================================  ========  ==========================================================
+REVISION = 1 in ``sgpm_regs`` (CONFIG 0x110)    11 of 11  ``CONFIG reads 00000110 in the first cycle after hresetn,
+                                                          expected 00000210``
+REVISION bit 1 on its TIELO (CONFIG 0x010)      11 of 11  ``CONFIG reads 00000010 in the first cycle after hresetn,
+                                                          expected 00000210``
+Count written as ``ncand``, not ``ncand`` - 1   11 of 11  ``CU 0 result 000e006010800626, expected
+                                                          e00e006010800626`` in ``+test=workload``, the
+                                                          64-bit compare of CU 0 in every run
+==============================================  ========  ==========================================================
+
+The project's simulator, which goes on after an error, ran the first two
+copies in ``+test=registers``, ``+test=fabric_reset`` and ``+test=workload``.
+Every CONFIG check of each run failed (six, four and three) and no other
+check did, for example ``CONFIG after the fabric reset: register 018 reads
+00000010, expected 00000210 (mask ffffffff)``. The unbroken copy passed the
+same three runs in the same set-up.
+
+Reset from X
+------------
+
+The RTL of release 1.4 instantiates kit cells besides the ICG (TIEHIx1,
+TIELOx1, DFFHQNx1, INVx1, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1 and XOR2x1).
+``scripts/reset_xcheck.py`` finds them in the RTL and, given ``--liberty``,
+builds their models from Liberty as for the netlist and adds them to the RTL
+simulation. Without ``--liberty`` it then fails with ``the RTL instantiates 10
+kit cells ...: their models need --liberty``. Before this change the patched
+RTL did not elaborate (``no module, interface, program or primitive is named
+TIEHIx1_ASAP7_75t_L``). The only kit cell of release 1.0's RTL is the ICG, so
+its simulation is unchanged. ``make CHECK_DB=build/layout/6_final.odb xcheck``
+gave a report equal byte for byte to the one before the change, and ``make
+xcheck-selftest`` still fails as designed, also with an equal report.
+
+The check was run by hand on the patched RTL with the arguments that ``make -n
+r14-xcheck`` prints, without ``--netlist``, because release 1.4 has no final
+layout yet. Its results are given in the following table beside those of
+release 1.0's RTL.
+
+======================================  ===============================  ===============================
+Sample                                  Release 1.0 RTL                  Release 1.4 RTL
+======================================  ===============================  ===============================
+Readies and ``res_valid``               64 samples each, none unknown    64 samples each, none unknown
+``ahb_hreadyout`` and ``ahb_hresp``     46 samples each, none unknown    46 samples each, none unknown
+ID (0x000)                              5347504d                         5347504d
+CTRL to LATENCY (0x004 to 0x014)        00000000                         00000000
+CONFIG (0x018)                          00000010                         00000210
+Verdict                                 ``rtl: PASS``                    ``rtl: PASS``
+======================================  ===============================  ===============================
+
+The spare flops have no reset and stay unknown, but they drive nothing. The
+netlist part of the check on release 1.4 is still to be run.

@@ -20,6 +20,45 @@ ID_VALUE = "5347504d"
 
 
 # ============================================================================
+# Kit cells in the RTL
+# ============================================================================
+
+SV_KEYWORDS = {
+    "always", "always_comb", "always_ff", "always_latch", "assert", "assign", "assume", "automatic",
+    "begin", "bit", "byte", "case", "casez", "cover", "default", "disable", "do", "else", "end",
+    "endcase", "endfunction", "endgenerate", "endmodule", "endtask", "enum", "for", "foreach",
+    "forever", "function", "generate", "genvar", "if", "iff", "import", "initial", "inout", "input",
+    "int", "integer", "localparam", "logic", "longint", "module", "negedge", "or", "output",
+    "packed", "parameter", "posedge", "priority", "property", "reg", "repeat", "return", "shortint",
+    "signed", "struct", "task", "typedef", "union", "unique", "unique0", "unsigned", "void", "while",
+    "wire",
+}
+
+
+def plain_text(path):
+    text = Path(path).read_text()
+    text = re.sub(r"//[^\n]*", "", text)
+    return re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+
+
+def rtl_cells(rtl_files):
+    """Masters instantiated in the RTL that neither the RTL nor the ICG and macro models define."""
+    defined = set(re.findall(r"^\s*`ICG_CELL\((\w+)\)", ICG_MODELS.read_text(), flags=re.M))
+    for path in MACRO_MODELS:
+        defined.update(re.findall(r"^\s*module\s+(\w+)", plain_text(path), flags=re.M))
+    used = set()
+    for path in rtl_files:
+        text = plain_text(path)
+        defined.update(re.findall(r"^\s*module\s+(\w+)", text, flags=re.M))
+        defined.update(re.findall(r"\btypedef\b[^;]*?(\w+)\s*;", text, flags=re.S))
+        for master, instance in re.findall(
+                r"(?<![\w.$'`])([A-Za-z_]\w*)\s+(?:#\s*\(|([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)?\()", text):
+            if master not in SV_KEYWORDS and instance not in SV_KEYWORDS:
+                used.add(master)
+    return sorted(used - defined)
+
+
+# ============================================================================
 # Simulation and its record
 # ============================================================================
 
@@ -141,7 +180,18 @@ def check(args):
     for path in args.rtl:
         if not Path(path).is_file():
             fail(f"RTL file {path} not found")
-    rtl_files = list(args.rtl) + MACRO_MODELS + [ICG_MODELS]
+    # The ICG already has its model. Any other kit cell takes the netlist's
+    # Liberty models, so a release with spare cells or ties needs --liberty.
+    cell_files = []
+    cells = rtl_cells(args.rtl)
+    if cells:
+        if not args.liberty:
+            fail(f"the RTL instantiates {len(cells)} kit cells, such as {', '.join(cells[:3])}: "
+                 "their models need --liberty")
+        files, _ = build_cell_models(args.liberty, work / "cells", args.yosys, cells)
+        cell_files = [path for path in files if path != ICG_MODELS and path not in MACRO_MODELS]
+        print(f"rtl: Liberty models of {len(cells)} kit cells: {' '.join(cells)}")
+    rtl_files = list(args.rtl) + cell_files + MACRO_MODELS + [ICG_MODELS]
     status, lines = simulate("rtl", rtl_files, work / "rtl", args, plusargs)
     verdicts = [judge("rtl", status, lines, work / "rtl" / "sim.log")]
 

@@ -41,14 +41,8 @@ model = ["models/fakeregfile_128x64.sv"]
 # Coverage
 # ============================================================================
 
-# Kit cells alone, with no procedure, so they are held to toggles
-[[coverage.exclude]]
-module = "sgpm_spare"
-reason = "spare cells for a later metal-only change: every input is on the island's tie cell, so no net of the island ever toggles"
-
-[[coverage.exclude]]
-module = "sgpm_rev_id"
-reason = "tie cells that set REVISION: their outputs are constants"
+# No exclusions. The spare islands hold kit cells only and give no coverage
+# points, and the four REVISION bits take both arms of their tie select.
 
 # ============================================================================
 # Modes
