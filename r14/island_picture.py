@@ -51,11 +51,11 @@ def main():
         centre_x = int((x - die[0]) * scale_x)
         centre_y = int((die[3] - y) * scale_y)
         fill = 0xff00e0ff if group.endswith("u_rev_id") else 0xffffffff
-        for offset_x in range(-7, 8):
-            for offset_y in range(-7, 8):
+        for offset_x in range(-5, 6):
+            for offset_y in range(-5, 6):
                 pixel_x, pixel_y = centre_x + offset_x, centre_y + offset_y
                 if 0 <= pixel_x < width and 0 <= pixel_y < height:
-                    edge = max(abs(offset_x), abs(offset_y)) >= 6
+                    edge = max(abs(offset_x), abs(offset_y)) >= 4
                     picture.set_pixel(pixel_x, pixel_y, 0xff000000 if edge else fill)
     picture.write_png(args.out)
     print(f"island_picture: {len(places)} groups marked on {width} x {height} pixels")

@@ -17,4 +17,4 @@ foreach layer $hidden {
 }
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
-save_image -area $area -width 960 {*}$options $::env(PICTURE_PNG)
+save_image -area $area -width 640 {*}$options $::env(PICTURE_PNG)

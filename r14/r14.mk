@@ -230,4 +230,26 @@ $(LAYOUT_DIR)/3_2_islands.odb: $(STAMPS)/place_islands.sha256
 
 $(STAMPS)/scan_stitch.sha256: $(LAYOUT_DIR)/3_2_islands.odb
 
+# Hold in shift, which the repair under the func constraints does not see:
+# a second pass of the ECO stage on its own result, with the routes
+# extracted again and the shift constraints. The final stage loads it.
+$(STAMPS)/eco_extract.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FLOW_DIR)/route_extract.tcl $(FLOW_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/5_3_eco.spef: $(STAMPS)/eco_extract.sha256
+	@mkdir -p $(LOGS); echo "layout: eco_extract"
+	EXTRACT_FROM=5_3_eco $(PNR_RUN) $(FLOW_DIR)/route_extract.tcl > $(LOGS)/eco_extract.log 2>&1 \
+	  || { tail -30 $(LOGS)/eco_extract.log; exit 1; }
+
+$(STAMPS)/eco_shift.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_DIR)/5_3_eco.spef $(FLOW_DIR)/eco.tcl $(REPAIR_BASE) layout-force
+	$(update_stamp)
+
+$(LAYOUT_DIR)/5_4_eco_shift.odb: $(STAMPS)/eco_shift.sha256
+	@mkdir -p $(LOGS); echo "layout: eco_shift"
+	ECO_FROM=5_3_eco ECO_TO=5_4_eco_shift ECO_SDC=$(dir $(LAYOUT_SDC))sgpm_shift.sdc $(PNR_RUN) $(FLOW_DIR)/eco.tcl \
+	  > $(LOGS)/eco_shift.log 2>&1 || { tail -30 $(LOGS)/eco_shift.log; exit 1; }
+	@grep -h '^eco:' $(LOGS)/eco_shift.log
+
+$(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_4_eco_shift.odb
+
 endif
