@@ -344,6 +344,100 @@ following table. None touches the limits.
        ``make eco-r13-ports`` (``res_ready`` +64.8 ps on the flow's
        extraction). ``+test=result_full`` on the patched RTL and netlist.
 
+Review of release 1.4
+=====================
+
+The plan of release 1.4 (SGPM Search Engine Specification, section "Release
+1.4: a new base with spare cells") was read against the released flow scripts,
+the synthesis tool's manual, the cell library and the sign-off's checks, for
+faults in operation, at mode changes, in later ECOs and against the budgets.
+The findings are given in the following table. None touches the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The scan stitch stage removes every instance with one signal input
+       and no load, recursively (the sweep of idle ``scan_en`` buffers). Each
+       island's INV and BUF have their input on TIELO and no load, so they
+       go at stitching, and a later metal-only change has no inverter for an
+       SDFH's true output and no buffer for hold. Exempting them from the
+       sweep alone makes the floorplan and scan check fail on buffers that
+       drive nothing.
+     - serious
+     - Both the sweep and the check pass over the instances named by
+       ``spare_pattern`` (``*u_spare.*``) in the flow settings. The island
+       map fails when an island in the final DEF lacks a cell of its list.
+       The timing-driven global placement also removed the 156 island INV
+       and BUF of the first run and changed the island TIELO's threshold,
+       so the copy of the flow marks the spare gates, their tie nets and the
+       REVISION ties ``dont_touch`` before it.
+     - ``make r14-island-map`` (41 islands, 533 cells in the final DEF) and
+       ``make r14-check-floorplan`` (PASS). Without the setting the check
+       fails with 164 buffers that drive nothing, and without the sweep's
+       exemption the stitch stops on the first kept island BUF (run record
+       "Closure of release 1.4"). 1.0, the grade and release 1.3 rebuild
+       byte for byte.
+   * - F2
+     - Synthesis can pass the constants of TIEHI and TIELO into their
+       readers even with the cells kept. At REVISION 2 the CONFIG term of
+       ``ahb_hrdata[8]`` would fold to 0 and the ties would drive nothing, so
+       a metal change of a REVISION bit would move a net that reaches no gate.
+     - serious
+     - The four nets from the ties to the read multiplexer are kept as well
+       as the cells. ``r14/spare_check.py ties`` fails unless each
+       ``ahb_hrdata[11:8]`` cone reads its own tie net, on the synthesized and
+       on the final netlist.
+     - The query passes on both netlists. It was run on netlists synthesized
+       without the net constraint and without any REVISION constraint, and
+       both still read their ties, so the folding was not seen with this
+       synthesis version. The query fails on the hand-written netlist of its
+       self-test (bit 8 on a constant, bit 11 on bit 10's tie). The bench
+       reads CONFIG as 0x00000210, and fails with REVISION 1 and with bit 9
+       on its TIELO.
+   * - F3
+     - Synthesis removes registers that can load only one constant, even in
+       a kept module. Spare flops with D on TIELO and no reset are such
+       registers.
+     - minor
+     - Every island cell is kept by instance, and the synthesized netlist is
+       checked for the full count of spare cells and flops.
+     - ``make r14-spare-count``: 41 islands, 533 cells and 82 flops in the
+       synthesized and the final netlist. Synthesized without the cells kept,
+       only the 41 ties remain, and the sign-off's fault
+       ``spare_cells_unkept`` is caught. The scan shift check flushes all 16
+       chains with the spare flops.
+   * - F4
+     - A 35 um grid falls in no prediction group channel (the east channel
+       spans x = 197.0 to 218.6 um) and in no gap between macro rows, so a read
+       register there is about 50 um from the nearest island.
+     - minor
+     - One island in each group channel and one in each gap below a macro
+       column, placed by query, besides the grid. A grid point on a macro
+       moves to the macro's nearest edge unless another island is then
+       within half a pitch.
+     - The island map: the largest distance from any standard cell to an
+       island is 26.0 um. With the points on macros dropped it was 34.3 um,
+       above the outer macro columns.
+   * - F5
+     - Release 1.1's constraints at 1.0 ns bound ``rst_n`` in shift, which
+       the grade's constraints, used for closure, do not.
+     - minor
+     - Release 1.1's constraints are applied early on the placed database as
+       well as the grade's, and the 1.0 GHz sign-off runs on the same
+       database.
+     - ``make ci-r14-early`` in CI, both configurations. The 1.0 GHz sign-off
+       (``signoff/sgpm_r14_1000.toml``): ``rst_n`` in shift at +192.7 ps at SS.
+       The grade's own shift check of ``rst_n`` hold into the core reset
+       synchroniser, which the repair does not see either, failed at -19.3 ps
+       at FF and is padded by the shift pass of the ECO stage (+10.2 ps).
+
 Figures rechecked
 =================
 

@@ -224,6 +224,77 @@ Scan chains                           ``build/eco_r13/layout/reports/scan_chains
 The 1.1 GHz grade keeps the function of release 1.2, so its result bits
 63:61 and its REVISION read 0.
 
+Release 1.4
+===========
+
+Release 1.4 is a new base of the block with release 1.3's function, laid out
+afresh from synthesis at 0.909 ns by ``make r14`` into ``build/r14``. One
+database serves both grades, signed off at 1.1 GHz with the grade's
+constraints and at 1.0 GHz with release 1.1's. What differs for the
+integrator is the following:
+
+* result bits 63:61 carry ``ncand`` - 1, as in release 1.3,
+* CONFIG reads 0x00000210 at 16 lanes (REVISION 2). Each REVISION bit comes
+  from a tie cell of ``u_regs.u_rev_id``, and a metal-only change of a later
+  revision moves the bit's net to the other tie of its pair,
+* 41 islands of spare cells lie over the core, each a TIELO, two SDFHx1 on a
+  scan chain and ten gates with every input on the TIELO,
+* the abstract is the same. ``views/r14/sgpm.lef`` equals ``views/sgpm.lef``
+  byte for byte, and the frozen check holds the ports, pins, their order and
+  the outline to the 1.0 final layout,
+* the timing views are ``views/r14/sgpm.slow.lib`` and ``sgpm.fast.lib``,
+  written once from the grade's constraints. They serve the 1.0 GHz grade as
+  well, where every budget has more room,
+* the scan chains are 820 and 819 flops long, with the polarities given in
+  the following table. The test program must take the new lengths and
+  polarities.
+
+==========  ========  =======  ================
+Chain       Clock     Flops    Shifted data
+==========  ========  =======  ================
+0 to 5      ``clk``   820      true
+6 to 14     ``clk``   819      inverted
+15          ``hclk``  77       inverted
+==========  ========  =======  ================
+
+The REVISION ties are given in the following table. Each pair abuts in the
+lowest row beside the register block, and the loaded tie holds the bit's net
+``u_regs.revision[b]``.
+
+=====  ==========  =================  =========  ======================
+Bit    CONFIG bit  Loaded tie         Spare tie  Lower left of the pair
+=====  ==========  =================  =========  ======================
+0      8           ``g_bit[0].u_lo``  ``u_hi``   (71.60, 2.16) um
+1      9           ``g_bit[1].u_hi``  ``u_lo``   (72.52, 2.16) um
+2      10          ``g_bit[2].u_lo``  ``u_hi``   (73.28, 2.16) um
+3      11          ``g_bit[3].u_lo``  ``u_hi``   (73.60, 2.16) um
+=====  ==========  =================  =========  ======================
+
+A spare cell is used by moving its input nets off the island's TIELO net and
+its output onto the net it is to drive. A spare flop keeps its place on its
+chain, so only its D and Q nets change. The islands are given in the
+following table, generated from the final layout by ``make
+update-r14-island-map``. The place is the centre of the island's cells, and
+each flop is given by its chain and its position counted from ``scan_in``.
+No standard cell lies more than 26.0 um from an island centre.
+
+.. include:: islands_r14.rst
+
+The files of release 1.4 are given in the following table.
+
+====================================  ==============================================
+File                                  Release 1.4
+====================================  ==============================================
+GDS, final netlist, SPEF              ``build/r14/layout``, ``build/r14/views``
+``sgpm.lef``                          ``views/r14/sgpm.lef``, equal to 1.0's
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/r14/``
+Constraints at 1.1 GHz                ``build/r14/src/constraints``, as the grade
+Constraints at 1.0 GHz                ``build/r14/src/r11/constraints``, as 1.1
+``sgpm.sdc``                          ``build/r14/views/sgpm.sdc``
+Scan chains                           ``build/r14/layout/reports/scan_chains.rpt``
+Island map                            ``build/r14/checks/own/island_map.rpt``
+====================================  ==============================================
+
 Clocks
 ======
 

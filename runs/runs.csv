@@ -35,3 +35,8 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,release-1.3-rerun-signoff-1.0,signoff,33.4,0.0,9.0,0,0,8176.0,47be96e
 2026-12-23,release-1.3-rerun-signoff-r13,signoff,33.4,0.0,9.0,0,0,8192.4,47be96e
 2026-12-23,release-1.3-rerun-r13-release,signoff,33.4,0.0,9.0,0,0,8192.4,47be96e
+2026-12-23,r14-first-layout-39-islands-hold-10,signoff-slack,25.6,,8.5,2,0,,
+2026-12-23,r14-trial-hold-target-12,signoff-slack,26.5,,10.6,,0,,
+2026-12-23,r14-41-islands-hold-12,signoff-slack,20.9,,-19.3,3,0,,b53c76a
+2026-12-23,r14-shift-eco-pass-1100,signoff,20.9,0.0,10.2,3,0,8413.7,c85c4e5
+2026-12-23,r14-shift-eco-pass-1000,signoff-slack,111.9,0.0,10.2,3,0,8413.7,c85c4e5
