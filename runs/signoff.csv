@@ -59,3 +59,33 @@ sgpm_r13,setup_slack_ns,0.033384
 sgpm_r13,synth_cells,37953
 sgpm_r13,timed_endpoints,52435
 sgpm_r13,wire_length_um,431785
+sgpm_r14,bench_ctu_cycles,8642
+sgpm_r14,bench_latency_max,16
+sgpm_r14,cell_area_um2,8413.65
+sgpm_r14,core_area_um2,44226.2
+sgpm_r14,die_area_um2,46088.7
+sgpm_r14,excepted_endpoints,212
+sgpm_r14,exceptions,12
+sgpm_r14,hold_slack_ns,0.010211
+sgpm_r14,max_delays_ns,0.909
+sgpm_r14,period_ns,0.909
+sgpm_r14,power_mw,82.872
+sgpm_r14,setup_slack_ns,0.020884
+sgpm_r14,synth_cells,39332
+sgpm_r14,timed_endpoints,52599
+sgpm_r14,wire_length_um,430044
+sgpm_r14_1000,bench_ctu_cycles,8642
+sgpm_r14_1000,bench_latency_max,16
+sgpm_r14_1000,cell_area_um2,8413.65
+sgpm_r14_1000,core_area_um2,44226.2
+sgpm_r14_1000,die_area_um2,46088.7
+sgpm_r14_1000,excepted_endpoints,716
+sgpm_r14_1000,exceptions,12
+sgpm_r14_1000,hold_slack_ns,0.010211
+sgpm_r14_1000,max_delays_ns,1
+sgpm_r14_1000,period_ns,1
+sgpm_r14_1000,power_mw,78.0606
+sgpm_r14_1000,setup_slack_ns,0.111884
+sgpm_r14_1000,synth_cells,39332
+sgpm_r14_1000,timed_endpoints,52599
+sgpm_r14_1000,wire_length_um,430044
