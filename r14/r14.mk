@@ -125,15 +125,15 @@ R14_OWN = $(R14_CHECKS)/own
 
 r14-spare-count: r14-synth
 	@mkdir -p $(R14_OWN)
-	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/spare_count_synth.rpt count --netlist $(R14_SYNTH)/sgpm.v
+	$(PYTHON) r14/spare_check.py count --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/spare_count_synth.rpt
 	@test -f $(R14_LAYOUT)/6_final.v || { echo "r14: FAIL, no final netlist in $(R14_LAYOUT)"; exit 1; }
-	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/spare_count_final.rpt count --netlist $(R14_LAYOUT)/6_final.v
+	$(PYTHON) r14/spare_check.py count --netlist $(R14_LAYOUT)/6_final.v --report $(R14_OWN)/spare_count_final.rpt
 
 r14-tie-query: r14-synth
 	@mkdir -p $(R14_OWN)
-	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/tie_query_synth.rpt ties --netlist $(R14_SYNTH)/sgpm.v
+	$(PYTHON) r14/spare_check.py ties --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/tie_query_synth.rpt
 	@test -f $(R14_LAYOUT)/6_final.v || { echo "r14: FAIL, no final netlist in $(R14_LAYOUT)"; exit 1; }
-	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/tie_query_final.rpt ties --netlist $(R14_LAYOUT)/6_final.v
+	$(PYTHON) r14/spare_check.py ties --netlist $(R14_LAYOUT)/6_final.v --report $(R14_OWN)/tie_query_final.rpt
 
 R14_MAP_DEF  ?= $(R14_LAYOUT)/6_final.def
 R14_MAP_ARGS = --def $(R14_MAP_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings $(R14_SRC)/flow/settings.tcl
@@ -207,8 +207,8 @@ ci-r14-early: r14-src
 	$(SIGNOFF) run $(R14_CONFIG) --early $(R14_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_r14_early
 	$(SIGNOFF) run $(R14_CONFIG_1000) --early $(R14_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_r14_early_1000
 	@mkdir -p $(R14_OWN)
-	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/spare_count_synth.rpt count --netlist $(R14_SYNTH)/sgpm.v
-	$(PYTHON) r14/spare_check.py --report $(R14_OWN)/tie_query_synth.rpt ties --netlist $(R14_SYNTH)/sgpm.v
+	$(PYTHON) r14/spare_check.py count --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/spare_count_synth.rpt
+	$(PYTHON) r14/spare_check.py ties --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/tie_query_synth.rpt
 	$(MAKE) --no-print-directory r14-island-map r14-own-selftest R14_MAP_DEF=$(R14_LAYOUT)/3_4_place_dp.def
 
 endif
