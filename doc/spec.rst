@@ -869,3 +869,26 @@ database is signed off twice: at 1.1 GHz with the grade's limits and
 constraints, and at 1.0 GHz with the 1.0 limits and release 1.1's
 constraints, each with power and drop at its own clock. One set of views
 serves both.
+
+Figures
+-------
+
+The main figures of release 1.4 are given in the following table, from the
+whole sign-offs of both configurations in the clean run of commit 5a733bd,
+beside release 1.2 at 0.909 ns and release 1.3 at 1.0 ns from the same run.
+
+===================================  ==============  ==============  ==============  ==============
+Figure                               Release 1.2     1.4 at 1.1 GHz  Release 1.3     1.4 at 1.0 GHz
+===================================  ==============  ==============  ==============  ==============
+Setup at SS, func                    +23.0 ps        +20.9 ps        +33.4 ps        +111.9 ps
+Hold at FF                           +8.8 ps         +10.2 ps        +9.0 ps         +10.2 ps
+Port input at SS (``res_ready``)     +31.7 ps        +20.9 ps        +68.2 ps        +111.9 ps
+Power, TT, workload                  82.9 mW         82.9 mW         77.42 mW        78.06 mW
+Static drop VDD / VSS, TT            1.79 / 1.35%    1.65 / 1.36%    1.50 / 1.26%    1.51 / 1.26%
+Placed standard cells                50,341          51,922          49,773          51,922
+Scan chains on ``clk``               812 to 813      819 to 820      814 to 815      819 to 820
+===================================  ==============  ==============  ==============  ==============
+
+The spare cells are 533 of the placed cells (1.0%), in 41 islands, and no
+standard cell lies more than 26.0 um from an island centre. Utilisation at
+the floorplan is 45.98% on the frozen outline.

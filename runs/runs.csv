@@ -40,3 +40,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,r14-41-islands-hold-12,signoff-slack,20.9,,-19.3,3,0,,b53c76a
 2026-12-23,r14-shift-eco-pass-1100,signoff,20.9,0.0,10.2,3,0,8413.7,c85c4e5
 2026-12-23,r14-shift-eco-pass-1000,signoff-slack,111.9,0.0,10.2,3,0,8413.7,c85c4e5
+2026-12-23,release-1.4-clean-r14,signoff,20.9,0.0,10.2,,0,8413.7,5a733bd
+2026-12-23,release-1.4-clean-r14-1000,signoff,111.9,0.0,10.2,,0,8413.7,5a733bd
+2026-12-23,release-1.4-r14-release,signoff,20.9,0.0,10.2,,0,8413.7,5a733bd
+2026-12-23,release-1.4-r14-1000-release,signoff,111.9,0.0,10.2,,0,8413.7,5a733bd
