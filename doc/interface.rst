@@ -238,7 +238,7 @@ Offset  Name      Access  Reset       Contents
 ======  ========  ======  ==========  ===============================================================
 0x000   ID        RO      0x5347504D  block identifier
 0x004   CTRL      RW      0           [0] ENABLE
-0x008   STATUS    RO                  [0] ENABLED, [1] BUSY, [2] CORE_RESET, [3] HALTED
+0x008   STATUS    RO                  [0] ENABLED, [1] BUSY, [2] CORE_RESET, [3] HALTED, [4] ERROR_ANY
 0x00C   ERROR     RW1C    0           [0] SEQUENCE, [1] MODE, [2] SLOT, [3] POSITION, [4] SIZE
 0x010   CU_COUNT  RO      0           results delivered since the last core reset, 32 bits, wraps
 0x014   LATENCY   RO      0           [7:0] largest read-to-selector count since the last core reset
@@ -255,15 +255,17 @@ Release         REVISION  CONFIG at 16 lanes
 1.0, 1.1, 1.2   0         0x00000010
 1.3             1         0x00000110
 1.4             2         0x00000210
+1.5             3         0x00000310
 ==============  ========  ====================
 
 CONFIG is constant, so it reads the same value in the first ``hclk`` cycle
 after ``hresetn`` is released as later. From release 1.4 each REVISION bit
 comes from a tie cell rather than from the RTL, so that a metal-only change of
 a later revision can set it (SGPM Search Engine Specification, section
-"Release 1.4: a new base with spare cells"). Release 1.4 returns result bits
-63:61 as release 1.3 does. The STATUS bits are given in the
-following table.
+"Release 1.4: a new base with spare cells"). Release 1.5 sets REVISION 3 in
+that way (section "Release 1.5: a metal-only change on the 1.4 base"). Releases
+1.4 and 1.5 return result bits 63:61 as release 1.3 does. The STATUS bits are
+given in the following table.
 
 ===  ==========  ====================================================================
 Bit  Name        Meaning
@@ -273,7 +275,15 @@ Bit  Name        Meaning
                  unit, the predictor, the read issue or the result queue holds a CU
   2  CORE_RESET  the core is in reset
   3  HALTED      the command port is halted after a sequence error
+  4  ERROR_ANY   any ERROR bit is 1 (from release 1.5, 0 before)
 ===  ==========  ====================================================================
+
+ERROR_ANY is formed from the ERROR register at the read, like the rest of the
+read data, and not through a synchroniser. It therefore reads 1 in the same
+read as the first ERROR bit set, and 0 in the first read after the write that
+clears the last one. A core reset keeps it, as it keeps ERROR, and ``hresetn``
+clears it. Firmware that polls STATUS sees a pending error without reading
+ERROR.
 
 A CU keeps BUSY at 1 from its first command beat until its result has been
 taken. Neighbour and original beats that wait in the neighbour store or the

@@ -892,3 +892,125 @@ Scan chains on ``clk``               812 to 813      819 to 820      814 to 815 
 The spare cells are 533 of the placed cells (1.0%), in 41 islands, and no
 standard cell lies more than 26.0 um from an island centre. Utilisation at
 the floorplan is 45.98% on the frozen outline.
+
+Release 1.5: a metal-only change on the 1.4 base
+================================================
+
+Change
+------
+
+Release 1.5 is made on the 1.4 layout as it would be made after tape-out of
+1.4. No cell is added, removed, resized or moved and the filler cells stay,
+so only metal and via masks change. It adds one status bit, so that firmware
+that polls STATUS sees a pending error without a second read, and it raises
+REVISION to 3 by moving one tie connection. Nothing in the ``clk`` domain
+changes, and no register is added. Ports, pins, outline, macros, modes,
+``LATENCY`` and the 22-cycle bound are those of 1.4.
+
+=====================  ===================  ==============================================
+Field                  Release 1.4          Release 1.5
+=====================  ===================  ==============================================
+STATUS bit 4           0                    ERROR_ANY, 1 while any ERROR bit is 1
+CONFIG bits 11:8       2 (bit 9 on TIEHI)   3 (bits 8 and 9 on TIEHI)
+Cells                  51,922 placed        the same cells in the same places, fill too
+=====================  ===================  ==============================================
+
+The new term is ``ahb_hrdata[4] |= data_read & (data_word == STATUS) &
+|error`` on ``hclk``. It reads the ERROR flops at the read, as the rest of the
+read data does, so ERROR_ANY is 1 in the same read as a set ERROR bit. The
+1.0 to 1.4 sources, scripts and views are not edited. Release 1.5 is a set of
+patches in ``eco/r15/`` applied to a copy of the sources after release 1.4's
+patches, and ``make r15`` builds it into ``build/r15``. Resynthesis of the
+patched RTL gives the netlist that the equivalence check compares with the
+layout; it is not laid out.
+
+Metal-only method
+-----------------
+
+The change starts from the 1.4 layout as released and not from whatever
+``build/r14`` holds. The stage first compares the 1.4 final DEF, netlist and
+GDS with the digests of the 1.4 release run, committed in ``eco/r15/``, and
+stops on any difference. The GDS digest leaves out the dates of the stream,
+which are the only bytes that differ between two builds. A later edit of a
+shared flow script or another thread count therefore cannot move the base
+under the change.
+
+The gates come from the two register-block islands on ``hclk``
+(``u_regs.g_spare[0]`` and ``[1]``). A hand-written edit list takes each
+spare cell pin used off its island TIELO and puts it on a named net. ASAP7
+flops have QN only, so the ERROR bits are read inverted, and the OR of five
+ERROR bits is the NAND of their QN. The STATUS decode is an existing net of
+the base, found by Liberty simulation of the 1.4 netlist and proved to equal
+``data_word == STATUS`` over all 1024 values of its ten inputs. The cells used
+are given in the following table.
+
+=========================  =========  ============================================================
+Cell                       Island     Function
+=========================  =========  ============================================================
+``u_nand2_0``              0          error[0] | error[1], from the QN of both flops
+``u_nand2_1``              0          error[2] | error[3]
+``u_nor2_0``               0          error[3:0] == 0
+``u_inv_0``                0          data_word != STATUS, from the decode net of the base
+``u_aoi22_0``              0          (data_word == STATUS) & ERROR_ANY, with error[4]'s QN
+``u_aoi22_0``              1          NOR of the read multiplexer's bit 4 and the term above with
+                                      ``data_read``
+``u_inv_0``                1          bit 4 of the read data, into the port buffer of
+                                      ``ahb_hrdata[4]``
+=========================  =========  ============================================================
+
+REVISION bit 8 moves from its TIELO to the TIEHI beside it, and the two ties
+swap nets, so that the TIELO keeps the unloaded net that the TIEHI had. Seven
+of the 533 island cells are used and 526 stay free. The seven unloaded nets of
+the spare outputs used are removed, and seven named nets take their place.
+
+The island cells, their tie nets, the REVISION ties and their nets carry
+``dont_touch`` in the 1.4 database, which stops any pin edit. The stage clears
+it on exactly the cells and nets of the edit list, makes the edits, and sets it
+again before the database is saved. It then checks that the same cells and
+nets carry it as in the base, and that every free island gate and tie still
+does.
+
+Only the edited nets are routed. Every net whose pins changed loses its wire
+and is routed again in full. In a scratch session read from the edited DEF,
+every other net is made special, with its shapes as special wires, so that the
+router neither moves nor reroutes it. The spare outputs and the unused TIEHI
+had no routed net in 1.4, so other wires may lie over their pins. Before
+routing, each pin of an edited net is checked for a free landing, an M2 track
+across its M1 shape where a V1 via and its pads keep their spacing to every
+other net. Where a pin has none, the held nets on the landing with the fewest
+are released and routed again. The scratch routes are then written into the
+edited database net by net, followed by the antenna and placement checks, a
+check of the routes against the rules, the final netlist, the GDS and the
+views, as in the flow. No repair runs: a slew, capacitance or hold miss is to
+be mended by another choice of spare cell or by routing alone, and a change
+that cannot close without a new cell is not made.
+
+What may change and what may not is given in the following table.
+
+==========================================  ==================================================
+Object                                      Release 1.5 against 1.4
+==========================================  ==================================================
+Cells, places, orientations, fill           unchanged
+Layers below M1                             unchanged
+Ports, pin shapes, pin order, outline       unchanged
+Clock tree cells, places and sinks          unchanged
+Wiring of nets whose pins do not change     unchanged, held by the router
+Supply wiring, M8 and M9                    unchanged
+Wiring of the edited nets, M1 to M7         routed again
+Pins of the edit list                       moved between nets
+==========================================  ==================================================
+
+A Liberty simulation compares the edited netlist with the resynthesised one on
+``ahb_hrdata[31:0]``, every other output and every register's next state, with
+``scan_en`` at 0. Random vectors rarely reach the STATUS decode together with a
+single ERROR bit, so each compare point whose cone has 20 inputs or fewer is
+also simulated over all the values of those inputs.
+
+Mask list
+---------
+
+The hand-off lists each GDS layer of 1.5 against 1.4 as same or changed. The
+layers below M1 (well, fins, gate, gate cut, active, implants, local
+interconnect, V0 and the threshold layers) must read same. M1 counts as a
+metal mask that the change may remake, with V1 and above, because a new pin
+access adds a V1 landing pad on M1 that the cell's pin shape may not cover.
