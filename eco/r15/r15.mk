@@ -24,7 +24,7 @@ R15_CONFIG   = signoff/sgpm_r15.toml
 R15_CONFIG_1000 = signoff/sgpm_r15_1000.toml
 R15_BASE     = $(R14_LAYOUT)/6_final
 
-.PHONY: r15-src r15-synth
+.PHONY: r15-src r15-synth r15-bench-negative
 
 ifndef R15_SUBMAKE
 
@@ -67,5 +67,18 @@ r15-synth: r15-src
 	  SYNTH_KEEP=$(R14_KEEP) synth
 
 $(R15_SYNTH)/sgpm.v: r15-synth
+
+endif
+
+# ============================================================================
+# Bench against faulty forms of ERROR_ANY
+# ============================================================================
+
+ifndef R15_SUBMAKE
+
+# The release 1.5 bench on the 1.4 register block and on faulty forms of
+# ERROR_ANY, each of which must fail
+r15-bench-negative: r15-src
+	SIM="$(SIM_RUN)" LIBERTY="$(CHECK_LIBS)" PYTHON=$(PYTHON) YOSYS="$(YOSYS)" eco/r15/bench_negative.sh
 
 endif
