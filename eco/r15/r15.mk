@@ -27,7 +27,7 @@ R15_BASE     = $(R14_LAYOUT)/6_final
 .PHONY: r15 r15-src r15-synth r15-base r15-base-selftest r15-layout r15-scan-sim r15-xcheck r15-vt-share \
   r15-check-floorplan r15-access-selftest r15-bench-negative r15-masks r15-masks-selftest \
   r15-spare-count r15-tie-query r15-island-map r15-reset-values r15-held r15-compare r15-own-checks r15-own-selftest \
-  r15-compare-selftest update-r15-island-map r15-checks r15-signoff-1100 r15-signoff-1000 r15-signoff update-r15-views
+  r15-compare-selftest update-r15-island-map r15-checks r15-signoff-1100 r15-signoff-1000 r15-signoff update-r15-views ci-r15-sources r15-picture
 
 ifndef R15_SUBMAKE
 
@@ -337,6 +337,18 @@ r15-compare-selftest: r15-synth
 update-r15-island-map: r15-island-map
 	cp $(R15_OWN)/islands.rst doc/islands_r15.rst
 
+# README picture of the change: the register block's corner, with the cells
+# of the edit list outlined and the wires routed again drawn over it
+R15_PICTURE_AREA = 50.0 0.5 76.5 12.5
+
+r15-picture: r15
+	PICTURE_DEF=$(R15_LAYOUT)/6_final.def PICTURE_PNG=$(R15_LAYOUT)/picture.png PICTURE_AREA="$(R15_PICTURE_AREA)" \
+	  PICTURE_WIDTH=1100 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit eco/r15/change_picture.tcl \
+	  > $(R15_LOGS)/change_picture.log 2>&1 || { tail -20 $(R15_LOGS)/change_picture.log; exit 1; }
+	$(PYTHON_EXE) eco/r15/change_picture.py --def $(R15_LAYOUT)/6_final.def --wires $(R15_LAYOUT)/scratch/wires.txt \
+	  --cells $(R15_EDITS) --lef $(SC_LEFS) --area $(R15_PICTURE_AREA) --png $(R15_LAYOUT)/picture.png --out doc/layout_r15.png
+
+
 # ============================================================================
 # Sign-off at both grades on the changed database
 # ============================================================================
@@ -358,5 +370,23 @@ r15-signoff: r15-signoff-1100 r15-signoff-1000
 update-r15-views: r15
 	@mkdir -p views/r15
 	cp $(addprefix $(R15_DIR)/views/,$(COMMITTED_VIEWS)) views/r15/
+
+endif
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ifndef R15_SUBMAKE
+
+# The patched bench on the patched RTL, the cases of release 1.3 against a
+# regeneration from the model of release 1.5, and the bench against faulty
+# forms of ERROR_ANY. The change itself needs the routed 1.4 base, which
+# continuous integration does not build.
+ci-r15-sources: r15-src
+	cat eco/r13/model.patch r14/model.patch eco/r15/model.patch > $(R15_DIR)/model.patch
+	PYTHON=$(PYTHON) eco/r13/cases_patch.sh --check --model-patch $(R15_DIR)/model.patch
+	$(SIGNOFF) run $(R15_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_r15_sources
+	$(MAKE) --no-print-directory r15-bench-negative
 
 endif
