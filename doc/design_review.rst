@@ -438,6 +438,75 @@ The findings are given in the following table. None touches the limits.
        synchroniser, which the repair does not see either, failed at -19.3 ps
        at FF and is padded by the shift pass of the ECO stage (+10.2 ps).
 
+Review of release 1.5
+=====================
+
+The plan of release 1.5 (SGPM Search Engine Specification, section "Release
+1.5: a metal-only change on the 1.4 base") was read against the release 1.4
+patches, flow patch and island script, the cell library's LEF, the release 1.4
+closure record and the sign-off's help, for faults in operation, at limits and
+mode changes, and against the budgets. The findings are given in the following
+table. None touches the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``make r15`` would take whatever ``build/r14`` holds, and the release
+       1.4 stages run again when a shared flow file or the thread count
+       changes. The frozen start, ``base_layers`` and the mask list would
+       then compare 1.5 with a rebuilt 1.4 that no mask set matches, and
+       still pass.
+     - serious
+     - The stage first compares the 1.4 final DEF, netlist and GDS (its
+       dates left out) with the digests of the 1.4 release run, committed
+       in ``eco/r15/base.sha256``, and stops on any difference.
+     - ``make r15-base`` as the first step of ``make r15``, and its
+       self-test, which changes one byte of the DEF and sees the stage stop
+       (``make r15-own-selftest``). The release run of 1.5 from a clean
+       checkout.
+   * - S2
+     - The spare outputs and the unused TIEHI had no routed net in 1.4, so
+       other wires may cover their access points. With every other net held,
+       a blocked pin cannot be reached.
+     - serious
+     - Before routing, each pin of an edited net is checked for a free
+       landing in the scratch session; where there is none, the held nets on
+       the landing with the fewest are released, and the stage stops until
+       they are listed in ``eco/r15/released.txt`` and counted.
+     - ``reports/pin_access.rpt`` of the stage: 86 pins, each with at least
+       two free landings, and no net released. ``make r15-access-selftest``
+       covers every landing of one pin and sees it found. The frozen goal
+       ``nets_rerouted``.
+   * - S3
+     - The 1.4 database carries ``dont_touch`` on every island cell and tie
+       net and on the REVISION ties and their nets, which stops the first
+       pin edit.
+     - serious
+     - The stage clears ``dont_touch`` on exactly the cells and nets of the
+       edit list and sets it again before saving.
+     - The edit stage: 20 cleared, 13 set again (the 7 unloaded spare output
+       nets are removed), and a query afterwards finds the same 911 cells and
+       nets carrying it as in the base, with all 444 free island gates and
+       ties among them.
+   * - S4
+     - Every new pin access adds a V1 landing pad on M1 that the cell's pin
+       shape may not cover, so a note claiming an unchanged M1 mask could be
+       contradicted by the GDS.
+     - minor
+     - M1 counts with V1 and above as a metal mask that the change may
+       remake, and only the layers below M1 must be unchanged.
+     - ``make r15-masks``: the 17 layers below M1 same; M1 also reads same,
+       since the landing pads lie inside the pin shapes; V1, M2 to V5 and M6
+       changed. Its self-test, one cell moved, lists the cell's 14 base
+       layers as changed.
+
 Figures rechecked
 =================
 

@@ -224,6 +224,71 @@ Scan chains                           ``build/eco_r13/layout/reports/scan_chains
 The 1.1 GHz grade keeps the function of release 1.2, so its result bits
 63:61 and its REVISION read 0.
 
+Release 1.5
+===========
+
+Release 1.5 is a metal-only change of the 1.4 layout, made by ``make r15``
+into ``build/r15``. No cell is added, removed, resized or moved, and the fill
+stays, so a wafer of 1.4 base layers takes it with new metal and via masks.
+The same database is signed off at 1.1 GHz and at 1.0 GHz, as for 1.4. What
+differs for the integrator is the following:
+
+* STATUS bit 4 is ERROR_ANY, 1 while any ERROR bit is 1, formed at the read
+  from the ERROR register, so a poll of STATUS shows a pending error,
+* CONFIG reads 0x00000310 at 16 lanes (REVISION 3): bits 8 and 9 are on their
+  TIEHI, and the ties of bit 8 have swapped nets,
+* nothing in the ``clk`` domain changes. The scan chains, their lengths and
+  polarities, and the clock trees are those of 1.4,
+* the abstract is the same. ``views/r15/sgpm.lef`` equals ``views/sgpm.lef``
+  byte for byte, and the timing views are ``views/r15/sgpm.slow.lib`` and
+  ``sgpm.fast.lib``.
+
+Seven spare cells of the two register-block islands are used and 526 of 533
+stay free. The islands and the cells used are given in the following tables,
+generated from the final layout by ``make update-r15-island-map``.
+
+.. include:: islands_r15.rst
+
+The masks that the change remakes are given in the following table, from the
+comparison of the 1.4 and 1.5 GDS layer by layer (``make r15-masks``). A layer
+reads same when its shapes are equal when flattened.
+
+==================================================  ===========  =======
+Layers                                              Class        1.5
+==================================================  ===========  =======
+well, fin, Gate, GCut, Active, Nselect, Pselect     base         same
+LIG, LISD, V0, SDT, SLVT, LVT, BOUNDARY             base         same
+M1                                                  metal        same
+V1, M2, V2, M3, V3, M4, V4, M5, V5, M6              metal, via   changed
+V6, M7, V7, M8, V8, M9                              metal, via   same
+==================================================  ===========  =======
+
+The next metal-only change on this base is made with the same stage. Its
+edit list takes further free cells, preferably in the island nearest the
+logic that changes (the map above gives places and free cells), and names
+nets by a pin of the base (``=INSTANCE/PIN``) or as new nets (``+NAME``). The
+stage checks the base against the digests of the 1.4 release run before it
+starts, so it must start from the 1.4 layout and not from 1.5, and the 1.5
+edits must be repeated in the new edit list. A spare flop keeps its place on
+its chain, so using one changes only its D and Q nets. A pin that the held
+wiring blocks is named by the landing check, and the nets it names go into
+``eco/r15/released.txt`` of the new change and into its ``nets_rerouted``
+goal.
+
+The files of release 1.5 are given in the following table.
+
+====================================  ==============================================
+File                                  Release 1.5
+====================================  ==============================================
+GDS, final netlist, SPEF              ``build/r15/layout``, ``build/r15/views``
+``sgpm.lef``                          ``views/r15/sgpm.lef``, equal to 1.0's
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/r15/``
+Constraints                           as release 1.4
+Scan chains                           ``build/r14/layout/reports/scan_chains.rpt``
+Island map                            ``build/r15/checks/own/island_map.rpt``
+Mask list                             ``build/r15/layout/reports/mask_list.rpt``
+====================================  ==============================================
+
 Release 1.4
 ===========
 

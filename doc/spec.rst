@@ -1014,3 +1014,31 @@ layers below M1 (well, fins, gate, gate cut, active, implants, local
 interconnect, V0 and the threshold layers) must read same. M1 counts as a
 metal mask that the change may remake, with V1 and above, because a new pin
 access adds a V1 landing pad on M1 that the cell's pin shape may not cover.
+
+Figures
+-------
+
+The main figures of release 1.5 are given in the following table, from the
+whole sign-offs of both configurations on the build of commit 8b12300 (run
+record "The metal-only change of release 1.5"), beside the release runs of
+1.4.
+
+===================================  ==============  ==============  ==============  ==============
+Figure                               1.4 at 1.1 GHz  1.5 at 1.1 GHz  1.4 at 1.0 GHz  1.5 at 1.0 GHz
+===================================  ==============  ==============  ==============  ==============
+Setup at SS, func                    +20.9 ps        +19.8 ps        +111.9 ps       +110.8 ps
+Hold at FF                           +10.2 ps        +9.6 ps         +10.2 ps        +9.6 ps
+``ahb_hrdata[4]`` setup at SS        +580.9 ps       +544.0 ps       +580.9 ps       +544.0 ps
+``ahb_hrdata[4]`` hold at FF         +80.8 ps        +75.0 ps        +80.8 ps        +75.0 ps
+Power, TT, workload                  82.87 mW        82.87 mW        78.06 mW        78.06 mW
+Static drop VDD / VSS, TT            1.65 / 1.36%    1.65 / 1.36%    1.51 / 1.26%    1.51 / 1.26%
+Cells added, removed, resized, moved                 0, 0, 0, 0                      0, 0, 0, 0
+Nets routed again                                    18                              18
+===================================  ==============  ==============  ==============  ==============
+
+The worst setup and hold slacks are port paths of ``clk``, whose budgets
+count from the register nearest the mean clock arrival. That register changed
+with a shift of the mean by 0.001 ps, and the port paths moved by about 1 ps.
+No path inside the ``clk`` domain changed. The change remakes the masks of
+V1, M2 to V5 and M6; the layers below M1, M1 itself and M7 to M9 are the same
+as in 1.4. Seven of the 533 spare cells are used and 526 remain.

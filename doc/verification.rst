@@ -675,3 +675,107 @@ Verdict                                 ``rtl: PASS``                    ``rtl: 
 The spare flops have no reset and stay unknown, but they drive nothing. On
 the final layout, ``make r14-xcheck`` ran the same check on the RTL and on the
 final netlist, and both passed with CONFIG at 00000210.
+
+Release 1.5 bench
+=================
+
+In release 1.5 STATUS bit 4 is ERROR_ANY, 1 while any ERROR bit is 1, and
+CONFIG reads 0x00000310 (REVISION 3). The release 1.5 testbench is a patch
+(``eco/r15/bench.patch``) applied after ``r14/bench.patch`` in the copy of the
+sources that ``make r15-src`` builds under ``build/r15/src``. The
+configurations ``signoff/sgpm_r15.toml`` and ``signoff/sgpm_r15_1000.toml``
+run it with the plusargs of section 4.2.
+
+Checks
+------
+
+The testbench keeps the ERROR bits it expects at every point in
+``error_bits`` and derives the expected STATUS bit 4 from it. Every STATUS
+check now takes bit 4 in its mask, and a check whose mask leaves it out
+fails. The read after traffic, right after ERROR reads its expected bits,
+expects 0x11 where those bits are not all 0. The checks added are given in
+the following table.
+
+=========================  =================================================================
+Check                      Stimulus and expected result
+=========================  =================================================================
+Bit 4 at every read        each STATUS read against ``error_bits``, in every run
+Each bit alone             MODE, SLOT and POSITION from CUs 2, 3 and 4 of the register case,
+                           SEQUENCE from a lone candidate beat, SIZE from CU 37 of the edge
+                           case. Each is read alone with ERROR_ANY at 1, the other four bits
+                           are written with 1 and ERROR_ANY stays 1, and its own clear
+                           brings ERROR_ANY to 0 in the first read after the write
+Last clear                 all five bits set, kept through a core reset, then cleared one at
+                           a time. ERROR_ANY reads 1, 1, 1, 1 and 0
+Clear meets an event       CU 2 run 32 times while 0x1F is written to ERROR every third or
+                           fourth ``hclk`` cycle, drawn at random. STATUS is read right after
+                           each clear and judged against the ERROR read that follows. The
+                           run fails unless the event wins at least once
+Core reset                 every STATUS read during a core reset checks bits 31:4
+``hresetn``                ERROR set to 0xE, then ``hresetn`` pulsed. STATUS bits 31:4 read 0
+                           in the first cycle after release, then ERROR 0 and CONFIG
+CONFIG                     0x00000310 in the first ``hclk`` cycle after ``hresetn`` and later
+=========================  =================================================================
+
+In the register run the clears met 16 MODE events in 400 clears, and the
+event won 7 times. The register run is 10,188 ``clk`` cycles long, against
+4,537 in release 1.4.
+
+Sign-off figures
+----------------
+
+The sign-off's function checks on ``signoff/sgpm_r15.toml`` (``--only
+design,bench``, ``--only coverage`` and ``--only mutants``, each with ``-j 4``
+and its own output folder) gave the figures in the following table.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Design                            every item      14 of 14 items pass
+Testbench, RTL                    every run       11 of 11 runs pass, 0.56 s of simulation
+Line coverage                     90%             99.3% (1,013 of 1,020 lines)
+Branch coverage                   90%             98.0% (451 of 460 branches)
+Mutants caught, all modules       26 of 30        93.3% (28 of 30)
+Mutants caught, control logic     14 of 20        100% (20 of 20), one set aside
+================================  ==============  =====================================================
+
+The two survivors are those of release 1.0 (section 7). The draw has one
+mutant in ``sgpm_regs`` and none in the new term, so the negative runs below
+cover the term instead.
+
+Negative runs
+-------------
+
+``make r15-bench-negative`` (``eco/r15/bench_negative.sh``) applies each
+variant of the following table to a scratch copy of the release 1.5 sources
+and runs the register and edge runs. It runs the unchanged copy first, which
+must pass, and fails when a variant passes, is not applied or gives no
+verdict. Every variant failed, in 5 s in all.
+
+========================================  ===========  ====================================================
+Variant                                   Runs failed  First failing check
+========================================  ===========  ====================================================
+Release 1.4 RTL                           2 of 2       CONFIG reads 0x00000210
+ERROR_ANY held at 0                       2 of 2       STATUS after traffic
+``&error`` in place of ``|error``         2 of 2       STATUS after traffic
+One ERROR bit left out (five variants)    1 of 2 each  that bit alone, or the lone candidate beat for bit 0
+Term on ERROR's word                      2 of 2       ERROR after traffic reads 0x1E
+Term on every word                        2 of 2       CU_COUNT reads 16
+Bit 5 in place of bit 4                   2 of 2       STATUS reads 0x21
+A clear that wins over the event          1 of 2       no MODE event met a clear
+========================================  ===========  ====================================================
+
+Weaknesses
+----------
+
+* The clear that meets an event depends on timing. Over ``hclk`` periods of
+  2.0 to 6.0 ns and seeds 2 to 13 the fewest meetings were 5, and a fixed
+  spacing of three cycles met none at 3.0 and 4.0 ns, so the spacing is
+  drawn at random.
+* A bit that is set and stays set through a clear of another bit in the same
+  cycle is not arranged, because that needs the snapshot timing, which the
+  testbench does not read from inside the design.
+* ``poll_reg`` takes the first read that matches, so a bit 4 that is wrong
+  for a short time only is caught by the single reads that follow an ERROR
+  poll and by the first read after each clear.
+* The CUs that raise the events are fixed by the locked case files.
