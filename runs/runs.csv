@@ -44,3 +44,5 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,release-1.4-clean-r14-1000,signoff,111.9,0.0,10.2,,0,8413.7,5a733bd
 2026-12-23,release-1.4-r14-release,signoff,20.9,0.0,10.2,,0,8413.7,5a733bd
 2026-12-23,release-1.4-r14-1000-release,signoff,111.9,0.0,10.2,,0,8413.7,5a733bd
+2026-12-23,r15-change,signoff,19.8,0.0,9.6,,0,8413.7,8b12300
+2026-12-23,r15-change-1000,signoff,110.8,0.0,9.6,,0,8413.7,8b12300

@@ -89,3 +89,33 @@ sgpm_r14_1000,setup_slack_ns,0.111884
 sgpm_r14_1000,synth_cells,39332
 sgpm_r14_1000,timed_endpoints,52599
 sgpm_r14_1000,wire_length_um,430044
+sgpm_r15,bench_ctu_cycles,8642
+sgpm_r15,bench_latency_max,16
+sgpm_r15,cell_area_um2,8413.65
+sgpm_r15,core_area_um2,44226.2
+sgpm_r15,die_area_um2,46088.7
+sgpm_r15,excepted_endpoints,212
+sgpm_r15,exceptions,12
+sgpm_r15,hold_slack_ns,0.009574
+sgpm_r15,max_delays_ns,0.909
+sgpm_r15,period_ns,0.909
+sgpm_r15,power_mw,82.8724
+sgpm_r15,setup_slack_ns,0.019809
+sgpm_r15,synth_cells,39271
+sgpm_r15,timed_endpoints,52599
+sgpm_r15,wire_length_um,430179
+sgpm_r15_1000,bench_ctu_cycles,8642
+sgpm_r15_1000,bench_latency_max,16
+sgpm_r15_1000,cell_area_um2,8413.65
+sgpm_r15_1000,core_area_um2,44226.2
+sgpm_r15_1000,die_area_um2,46088.7
+sgpm_r15_1000,excepted_endpoints,716
+sgpm_r15_1000,exceptions,12
+sgpm_r15_1000,hold_slack_ns,0.009574
+sgpm_r15_1000,max_delays_ns,1
+sgpm_r15_1000,period_ns,1
+sgpm_r15_1000,power_mw,78.061
+sgpm_r15_1000,setup_slack_ns,0.110809
+sgpm_r15_1000,synth_cells,39271
+sgpm_r15_1000,timed_endpoints,52599
+sgpm_r15_1000,wire_length_um,430179
