@@ -46,3 +46,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,release-1.4-r14-1000-release,signoff,111.9,0.0,10.2,,0,8413.7,5a733bd
 2026-12-23,r15-change,signoff,19.8,0.0,9.6,,0,8413.7,8b12300
 2026-12-23,r15-change-1000,signoff,110.8,0.0,9.6,,0,8413.7,8b12300
+2026-12-23,release-1.5-clean-r15,signoff,19.8,0.0,9.6,,0,8413.7,5c54baa
+2026-12-23,release-1.5-clean-r15-1000,signoff,110.8,0.0,9.6,,0,8413.7,5c54baa
+2026-12-23,release-1.5-r15-release,signoff,19.8,0.0,9.6,,0,8413.7,5c54baa
+2026-12-23,release-1.5-r15-1000-release,signoff,110.8,0.0,9.6,,0,8413.7,5c54baa
