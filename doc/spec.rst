@@ -1042,3 +1042,217 @@ with a shift of the mean by 0.001 ps, and the port paths moved by about 1 ps.
 No path inside the ``clk`` domain changed. The change remakes the masks of
 V1, M2 to V5 and M6; the layers below M1, M1 itself and M7 to M9 are the same
 as in 1.4. Seven of the 533 spare cells are used and 526 remain.
+
+Release 2.0: a compact derivative
+=================================
+
+Part
+----
+
+Release 2.0 is a derivative of the block for the encoder core's smaller
+slot, at most 224.5 x 160.4 um. It has the function of release 1.5, with
+ERROR_ANY, ``LANES`` 16, the ten macros, both modes, the port budgets, the
+22-cycle bound, full scan on 16 chains, clock gating and the 41 spare-cell
+islands, and REVISION 4. It is a new part with its own LEF, floorplan and
+power grid, laid out afresh from the RTL and closed at 0.909 ns. One database
+serves the 1.1 GHz and the 1.0 GHz grades. Only the order of the pins along
+each edge is kept from 1.0; their positions follow the new edges.
+
+====================  ===============================  ==================================
+Item                  Release 1.5                      Release 2.0
+====================  ===============================  ==================================
+Die                   254.016 x 181.44 um, 46,089 um2  223.776 x 159.84 um, 35,768 um2
+Core                  249.696 x 177.12 um              219.456 x 155.52 um (72 x 2.16 um)
+Starting utilization  45.98%                           59.64%
+CONFIG                0x00000310 (REVISION 3)          0x00000410 (REVISION 4)
+M7 bands              42.336 um at each side           37.296 um at each side
+Island pitch          35.67 x 35.42 um (7 x 5)         27.43 x 25.92 um (8 x 6)
+====================  ===============================  ==================================
+
+The sources of 1.0 to 1.5 are not edited. Release 2.0 is a set of patches in
+``compact/`` applied to a copy of the sources after release 1.5's patches:
+REVISION 4 in the RTL (bit 2 of ``sgpm_rev_id``, CONFIG bit 10, on its
+TIEHI), in the model and in the testbench, and the derivative's flow settings.
+``make compact`` builds it into ``build/compact``.
+
+Outline
+-------
+
+The outline follows the flow's rule for 1.0: die 1.4 times as wide as high,
+core 2.16 um inside, core height a multiple of eight rows (2.16 um), at a
+starting utilization of 60% counted as standard cells plus macros over the
+core area. The scan-inserted netlist holds 7,345.4 um2 of cells at the
+floorplan and the macros 13,010.6 um2::
+
+    core area = (7,345.4 + 13,010.6) / 0.60 = 33,927 um2
+    core      = 219.456 x 155.52 um (72 steps of 2.16 um, width on the
+                0.432 um grid)
+    die       = 223.776 x 159.84 um, 35,768.4 um2, 59.64%
+
+The die lies inside the slot (219.8 to 224.5 um wide, 157.0 to 160.4 um
+high, at most 36,000 um2). The same outline holds for anything from about
+7,190 to 7,750 um2 of cells at the floorplan.
+
+Floorplan
+---------
+
+The eight RAMs fit only as two rows of four columns: three rows need
+170.64 um of height and one row 266 um of width. Each prediction set keeps
+1.0's 2 x 2 group, whose columns face a 21.6 um channel with their pins on M4
+(west column mirrored), with the rows of a group 15.12 um apart. With the
+outer columns flush with the core's west and east edges, under the M7 bands,
+the groups leave a central column of 43.23 um and a full-width strip of
+46.8 um. The regfiles cannot stand above a RAM column, since that stack needs
+156.3 um of the 155.52 um core, so they move to the north end of the central
+column and the ``nbr_*`` pins follow them.
+
+Two arrangements were compared through global routing, with the same
+netlist, grid and flow: the groups flush with the south edge and the strip
+along the north (``south_groups``), and the groups flush with the north edge
+and the strip along the south (``north_groups``), whose regfiles abut the
+inner RAM columns' pinless edges between the groups' upper rows. The figures
+are given in the following table, from ``make compact-trial`` for each
+(timing in func at SS after placement, and at global route before the
+router's repair; wire length as half perimeter after placement and as guide
+length after global routing).
+
+========================================  ========================  =======================
+Figure                                    ``south_groups``          ``north_groups``
+========================================  ========================  =======================
+Setup after placement, reg to reg         +3.2 ps                   -10.5 ps
+Setup after placement, output             +12.5 ps                  -39.5 ps (``scan_out``)
+Setup after placement, input              +13.7 ps (``res_ready``)  +24.4 ps
+Setup / hold after the clock tree         +23.6 / +12.0 ps          +8.9 / +12.0 ps
+Setup / hold at global route, unrepaired  +12.6 / +0.8 ps           -12.1 / -10.7 ps
+Edges over capacity at global route       0                         1
+Die above 100% of routable capacity       1.5%                      2.1%
+Hadamard nets (528), placed / routed      4,630 / 10,176 um         4,166 / 9,682 um
+Transpose nets (1,810), placed / routed   6,745 / 21,386 um         6,191 / 21,077 um
+RAM read nets (2,048), placed / routed    52,586 / 70,837 um        42,357 / 58,698 um
+Group read registers (640)                15,746 / 22,549 um        16,378 / 23,294 um
+Bank read buses (320), placed / routed    2,779 / 8,277 um          1,929 / 7,276 um
+Floorplan drop VDD, unchanged grid        9.43 mV                   12.99 mV (over target)
+========================================  ========================  =======================
+
+The north arrangement has shorter RAM read wires, since its RAMs lie nearer
+the central logic, but its strip along the south holds the SATD engine away
+from the prediction buffer's write side, and it misses setup and hold before
+repair. Its outer RAMs under the east band also read the highest drop. The
+south arrangement is taken. Its pictures are ``doc/floorplan_compact_south.png``
+and ``doc/floorplan_compact_north.png``.
+
+The macro places are given in the following table (lower left corner after
+orientation, um).
+
+=====================================  =======  =======  ======
+Macro                                  x        y        Orient
+=====================================  =======  =======  ======
+Set 0 RAM 0 (``g_set[0].g_macro[0]``)  2.160    64.080   MY
+Set 0 RAM 1                            57.024   64.080   R0
+Set 0 RAM 2                            2.160    2.160    MY
+Set 0 RAM 3                            57.024   2.160    R0
+Set 1 RAM 0                            133.502  64.080   MY
+Set 1 RAM 1                            188.366  64.080   R0
+Set 1 RAM 2                            133.502  2.160    MY
+Set 1 RAM 3                            188.366  2.160    R0
+Regfile, high samples                  91.368   124.080  MY
+Regfile, low samples                   114.804  124.080  MY
+=====================================  =======  =======  ======
+
+The regfiles stand 15.076 um apart on the 0.108 um grid of 1.0's places,
+both with their pins east. The floorplan script finds each macro by its
+master and its place in the hierarchy.
+
+Pins
+----
+
+Every port keeps its edge, its layer (M5 on the north and south edges, M4 on
+the west and east) and its place in the order along the edge. The stretches
+are given in the following table, in um from the die's south-west corner.
+
+================================  =====  ====  ================
+Ports                             Edge   Pins  Stretch
+================================  =====  ====  ================
+``nbr_*``                         north  82    39.80 to 122.65
+``org_*``                         north  162   123.37 to 184.28
+``cmd_*``                         west   66    113.20 to 155.34
+``ahb_*``, ``hclk``, ``hresetn``  south  88    39.52 to 76.09
+``res_*``, ``clk``, ``rst_n``     south  68    78.83 to 144.97
+``scan_*``, ``test_mode``         east   34    113.53 to 155.05
+================================  =====  ====  ================
+
+The ``nbr_*`` pins run from the west band to the east edge of the second
+regfile, and the ``org_*`` pins from there to the east band. The command and
+scan pins enter above the groups, since the RAMs fill the lower 108.72 um of
+the west and east edges. The single pins (``clk``, ``hclk``) stand in the
+middle of their stretch, as in 1.0.
+
+M7 bands
+--------
+
+Each band is one sixth of the die width, 37.296 um, at the west and the east
+edge (x 0 to 37.296 um and 186.480 to 223.776 um). The outer RAM columns
+(2.16 to 35.41 um and 188.37 to 221.62 um) lie under them, and no shape of
+the block uses M7 there.
+
+Power grid
+----------
+
+The grid keeps the layer plan of section "Power grid": M1 and M2 rails, M5
+straps at 5.4 um over the rows, M6 at 5.4 um, M7 at 10.8 um outside the
+bands, and the M8 and M9 mesh with the supply pins on M9. The regfiles keep
+their own M5 straps at 1.08 um. Over the outer RAM columns, which the bands
+cover, the RAMs are fed sideways on M6, and each gap between two regular M6
+straps there holds six wide band straps (three of each net) in place of four
+wide and three narrow ones.
+
+The drop is checked before placement with the whole workload power of
+release 1.4 at 0.909 ns (82.87 mW), by ``make compact-floorplan-drop``: each
+instance's power from the 1.4 sign-off (``compact/power_r14.tsv.gz``), the
+standard cells spread evenly over the free rows, the power of 1.4 instances
+that the new netlist lacks (clock tree, repair and hold buffers) spread by
+area, the macros with their Liberty power and the stated power, at TT
+(0.7 V) with the sign-off's supply points. The same method on the 1.4
+floorplan read 9.49 mV on VDD where the 1.4 sign-off read 11.53 mV, so the
+target is 14 mV / 1.215 = 11.52 mV. The figures are given in the following
+table.
+
+==================================  ================  ================  ===================
+Grid and floorplan                  This method, VDD  This method, VSS  1.0 method (macros)
+==================================  ================  ================  ===================
+1.4 grid, ``north_groups``          12.99 mV (fail)   10.82 mV          6.72 mV (pass)
+1.4 grid, ``south_groups``          9.43 mV           9.26 mV           4.83 mV (pass)
+Release 2.0 grid, ``south_groups``  8.37 mV           8.10 mV           4.04 mV (pass)
+==================================  ================  ================  ===================
+
+The 1.0 method counts the stated macro power alone and passes every case,
+including the one that this method fails. Closer M5 straps (4.32 and
+3.24 um) lowered the north arrangement's drop by 0.4 and 1.2 mV, and the
+band straps by 1.7 mV, at no cost to the M5 signal tracks, so only the band
+straps changed. The sign-off's drop at both grades judges the grid, at most
+2% per rail.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the pin on the south edge at x = 111.37 um. It is
+built on M5 and above with BUFx12f buffers and a BUFx16f root, balances every
+register within 30 ps, and takes the RAM and regfile clock pins from a point
+three levels above the registers, so that the macros see the clock earlier
+and their 50 ps input hold is covered without hold buffers. The ``hclk``
+tree stays in the south-west, under the ``ahb_*`` pins.
+
+Spare islands and REVISION
+--------------------------
+
+The 41 islands keep their RTL and are placed by release 1.4's rule on the new
+outline. The grid takes whole pitches of 25.9 um across the core, which gives
+8 x 6 cells of 27.43 x 25.92 um. Of its 48 points, 16 that fall on a macro
+are dropped, one moves off a macro, and the grid point nearest another place
+is dropped, since the grid then gives one place more than the 31 grid
+islands. A pitch of 29.5 um would give 7 x 5 cells and only 27 places,
+because more points fall on the macros of the smaller core. Two islands sit
+in the channels and four in the gaps between macro rows, and the unit
+islands stay in the command unit, the register block (two, on ``hclk``) and
+the result queue. REVISION 4 has bit 2 (CONFIG bit 10) on its TIEHI and the
+others on their TIELO.
