@@ -779,3 +779,119 @@ Weaknesses
   for a short time only is caught by the single reads that follow an ERROR
   poll and by the first read after each clear.
 * The CUs that raise the events are fixed by the locked case files.
+
+Release 2.0 bench
+=================
+
+Release 2.0 is the compact derivative of the block. It has the function of
+release 1.5 in a new outline, and CONFIG reads 0x00000410 (REVISION 4), with
+bit 2 of ``sgpm_rev_id`` (CONFIG bit 10) moved to the TIEHI of its pair. The
+release 2.0 testbench is a patch (``compact/bench.patch``) applied after
+``eco/r15/bench.patch`` in the copy of the sources that ``make compact-src``
+builds under ``build/compact/src``. The configurations
+``signoff/sgpm_compact_1100.toml`` and ``signoff/sgpm_compact.toml`` run it
+with the plusargs of section 4.2.
+
+Checks
+------
+
+The patch changes one constant of the release 1.5 testbench, given in the
+following table.
+
+============  ===========  ===========
+Constant      Release 1.5  Release 2.0
+============  ===========  ===========
+REVISION      3            4
+CONFIG_VALUE  0x00000310   0x00000410
+============  ===========  ===========
+
+CONFIG_VALUE is derived from REVISION and is not edited. No run, seed,
+plusarg, time limit or check of the locked testbench or of the patches of
+releases 1.3 to 1.5 is removed or loosened, and the runs of the copy's
+``design.json`` are those of release 1.5. ``CASE_DIR`` is left at
+``build/r15/src/tests/cases/``, so the runs read the case files of the
+release 1.5 copy, which are equal to those of ``build/compact/src``. The
+model of release 2.0 sets REVISION 4, and ``eco/r13/cases_patch.sh --check``
+with the model patches of releases 1.3 to 2.0 regenerates the case files of
+``eco/r13/cases.patch`` exactly (281 result words in 10 files, bits 63:61
+only).
+
+Sign-off figures
+----------------
+
+``make compact-bench-full`` (``signoff run signoff/sgpm_compact_1100.toml
+--only design,bench,coverage,mutants -j 4``, output in
+``build/signoff/compact_bench_full``) gave the figures in the following
+table. ``make ci-compact-sources`` gave the same design and testbench
+figures with ``--only design,bench``.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Design                            every item      14 of 14 items pass
+Testbench, RTL                    every run       11 of 11 runs pass, 0.97 s of simulation
+Cycles per CTU                    16,000          8,642 (``+test=workload``)
+LATENCY                           22              16 in every run
+Line coverage                     90%             99.3% (1,013 of 1,020 lines)
+Branch coverage                   90%             98.0% (451 of 460 branches)
+Mutants caught, all modules       26 of 30        93.3% (28 of 30), one more proved equivalent
+Mutants caught, control logic     14 of 20        100% (20 of 20), one set aside
+================================  ==============  =====================================================
+
+Every run printed the same lines as in the release 1.5 sign-off, apart from
+the simulator's own lines. The register run is 10,188 ``clk`` cycles long
+and its clears met 18 MODE events in 405 clears, of which the event won 12.
+The lines and branches left uncovered are those of release 1.0, in
+``sgpm_gpm_weight`` and ``sgpm_pred``.
+
+The mutant draw is that of release 1.5, mutant for mutant, and only the line
+of mutant 6 in ``sgpm_regs`` has moved by one. The two survivors are those of
+release 1.0 (section 7): mutant 17 in ``sgpm_latency_check``, which only
+8 lanes show, and mutant 26 in ``sgpm_pred``, which is equivalent. Release 2.0
+changes a constant only, so no survivor lies in changed code and no test is
+added for them. No mutant of the draw lies in ``sgpm_rev_id`` or on the
+CONFIG path, which the negative run below covers instead.
+
+Negative run
+------------
+
+``make compact-bench-negative`` (``compact/bench_negative.sh``) runs the
+release 2.0 testbench on two designs, in the project's simulator. It takes
+the runs of ``+test=registers`` and ``+test=fabric_reset``, whose own checks
+read CONFIG beside the reads at the start and end of every run. The
+unchanged release 2.0 design runs first and must pass. The RTL of the release
+1.5 copy (``build/r15/src``, REVISION 3) runs next, and every run must fail
+on checks that name CONFIG and on no other check. The script fails when the
+positive run does not pass, when the negative run passes or fails elsewhere,
+or when a run gives no verdict. It also checks that the two copies' RTL
+differs in ``sgpm_regs.sv`` alone. The results are given in the following
+table.
+
+==============================  ========  ===========================================================
+Design                          Result    First failing check
+==============================  ========  ===========================================================
+Release 2.0, REVISION 4         2 pass    none
+Release 1.5, REVISION 3         2 fail    ``CONFIG reads 00000310 in the first cycle after hresetn,
+                                          expected 00000410``
+==============================  ========  ===========================================================
+
+The register run failed seven CONFIG checks and the fabric reset run four,
+and no other check failed. The whole run takes 2 s, and about 5 s from make.
+``make compact-bench-negative-selftest`` swaps the two designs, and both are
+then reported as misses. With ID_VALUE planted wrong in the copy's
+testbench, the script failed with two misses, the second as ``2 fail
+elsewhere``.
+
+Weaknesses
+----------
+
+The testbench is that of release 1.5 with one constant changed, so the
+weaknesses of section 10.4 remain. In addition, the following apply.
+
+* The runs read their case files from ``build/r15/src``, so every target
+  that runs the release 2.0 testbench also needs ``make r15-src``.
+* The function checks ran on the RTL only. The gate-level runs belong to the
+  sign-off of the layout. ``signoff/sgpm_compact.toml``, which names the same
+  design and testbench, was not run with these checks.
+* The negative run compares REVISION 3 with REVISION 4 only. Variants with
+  another REVISION bit on the wrong tie are not run.
