@@ -303,7 +303,8 @@ SIGNOFF_CONFIG = signoff/sgpm.toml
 # The project's own checks run on the final layout beside the command, for
 # release 1.0, then for the ECO of release 1.1, the 1.1 GHz grade, the
 # functional ECO of release 1.3, the new base of release 1.4 and the
-# metal-only change of release 1.5, each of the last two at both grades
+# metal-only change of release 1.5 and the compact derivative of release 2.0,
+# each of the last three at both grades
 signoff: gds final views check-floorplan
 	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
@@ -312,6 +313,7 @@ signoff: gds final views check-floorplan
 	$(MAKE) eco-r13-signoff
 	$(MAKE) r14-signoff
 	$(MAKE) r15-signoff
+	$(MAKE) compact-signoff
 
 # Margins by path class: the worst endpoints of the last sign-off run, and
 # the worst paths from and to the macros at each corner

@@ -25,7 +25,7 @@ COMPACT_CONFIG   = signoff/sgpm_compact_1100.toml
 COMPACT_CONFIG_1000 = signoff/sgpm_compact.toml
 
 .PHONY: compact compact-src compact-synth compact-place compact-grt compact-route compact-layout compact-stage \
-  compact-trial compact-trials
+  compact-trial compact-picture ci-compact-early
 
 ifndef COMPACT_SUBMAKE
 
@@ -110,6 +110,32 @@ compact-trial: compact-src
 	$(MAKE) --no-print-directory $(COMPACT_MAKE_VARS) LAYOUT_DIR=$(COMPACT_TRIAL) FLOORPLAN_ARRANGEMENT=$(COMPACT_ARRANGEMENT) \
 	  $(COMPACT_TRIAL_GOALS)
 
+# Both grades' constraints on the placed database before any routing, the
+# spare checks on the synthesized netlist, and the island map of the placed
+# layout with its self-test
+ci-compact-early: compact-src
+	$(COMPACT_MAKE) $(COMPACT_LAYOUT)/3_4_place_dp.odb
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_compact_early
+	$(SIGNOFF) run $(COMPACT_CONFIG_1000) --early $(COMPACT_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_compact_early_1000
+	@mkdir -p $(COMPACT_CHECKS)/own
+	$(PYTHON) r14/spare_check.py count --netlist $(COMPACT_SYNTH)/sgpm.v --report $(COMPACT_CHECKS)/own/spare_count_synth.rpt
+	$(PYTHON) r14/spare_check.py ties --revision 4 --netlist $(COMPACT_SYNTH)/sgpm.v --report $(COMPACT_CHECKS)/own/tie_query_synth.rpt
+	$(PYTHON) r14/island_map.py --def $(COMPACT_LAYOUT)/3_4_place_dp.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --settings $(COMPACT_SRC)/flow/settings.tcl --chains $(COMPACT_REPORTS)/scan_chains.rpt \
+	  --report $(COMPACT_CHECKS)/own/island_map_placed.rpt --rst $(COMPACT_CHECKS)/own/islands_placed.rst
+	@tail -4 $(COMPACT_CHECKS)/own/island_map_placed.rpt
+	$(PYTHON) r14/island_map.py --def $(COMPACT_LAYOUT)/3_4_place_dp.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --settings $(COMPACT_SRC)/flow/settings.tcl --selftest
+
+# The whole die with the macros, the M7 bands and the islands marked
+compact-picture: compact-layout
+	PICTURE_DEF=$(COMPACT_LAYOUT)/6_final.def PICTURE_PNG=$(COMPACT_LAYOUT)/picture.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit r14/island_picture.tcl > $(COMPACT_LOGS)/island_picture.log 2>&1 \
+	  || { tail -20 $(COMPACT_LOGS)/island_picture.log; exit 1; }
+	$(PYTHON_EXE) r14/island_picture.py --def $(COMPACT_LAYOUT)/6_final.def --png $(COMPACT_LAYOUT)/picture.png \
+	  --out doc/layout_compact.png
+
 endif
 
 # ============================================================================
@@ -140,3 +166,4 @@ endif
 
 include compact/sources.mk
 include compact/drop.mk
+include compact/checks.mk
