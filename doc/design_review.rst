@@ -507,6 +507,60 @@ table. None touches the limits.
        changed. Its self-test, one cell moved, lists the cell's 14 base
        layers as changed.
 
+Review of release 2.0
+=====================
+
+The plan of release 2.0 (SGPM Search Engine Specification, section "Release
+2.0: a compact derivative") and its two limits files were read against the
+1.0 floorplan and drop records, the kit's macro views and the sign-off's
+help. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The floorplan drop stage of 1.0 counts the stated macro power alone
+       (28 mW). On the smaller die the cells' current per unit of row area
+       rises by about 1.5, so the sign-off's drop could exceed 2% while the
+       floorplan stage still passes.
+     - serious
+     - Before placement, the drop is computed with the whole 1.4 workload
+       power at 0.909 ns per instance, the cells spread over the new rows,
+       against 14 mV at TT less a margin of 1.215 found on the 1.4
+       floorplan, and the grid is sized from it.
+     - ``make compact-floorplan-drop``, a stage ahead of the scan swap: the
+       north arrangement on the 1.4 grid fails it at 12.99 mV where the 1.0
+       stage passes at 6.72 mV; the chosen floorplan and grid read 8.37 and
+       8.10 mV against 11.52 mV. Its self-test fails on a missing table and
+       on one instance at 10 W. The sign-off's drop at both grades.
+   * - D2
+     - Limits holding only a die area of at most 36,000 um2 pass a die of
+       200.0 x 178.0 um, taller than the slot and with its M7 bands away from
+       the core's buses.
+     - serious
+     - Both limits files bound the die width (219.8 to 224.5 um) and height
+       (157.0 to 160.4 um) as well as the area, and both configurations hold
+       the derived outline exactly with narrow goals.
+     - The sign-off's goals at both grades (die 35,768 um2, 223.78 x
+       159.84 um).
+   * - D3
+     - The regfiles cannot stand above a RAM column in the new height, since
+       that stack needs 156.3 um and the core is 155.52 um high, and 1.0's
+       ``nbr_*`` stretch has no part free of RAMs wide enough for them.
+     - minor
+     - The regfiles move to the north end of the central column, off the
+       RAM columns, and the ``nbr_*`` pins follow them in the same order.
+     - ``make compact-check-floorplan`` (regfiles off the RAM columns, under
+       the ``nbr_*`` pins, pin order along each edge equal to release 1.5's)
+       and the sign-off's frozen ``pin_order`` against the 1.5 final DEF;
+       the arrangement comparison at global placement and global route.
+
 Figures rechecked
 =================
 

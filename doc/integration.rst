@@ -224,6 +224,61 @@ Scan chains                           ``build/eco_r13/layout/reports/scan_chains
 The 1.1 GHz grade keeps the function of release 1.2, so its result bits
 63:61 and its REVISION read 0.
 
+Release 2.0
+===========
+
+Release 2.0 is the compact derivative of the block for the encoder core's
+smaller slot. It has the function of release 1.5 and reads CONFIG 0x00000410
+(REVISION 4). It is a new part: ``make compact`` lays it out afresh from the
+RTL into ``build/compact``, and one database is signed off at 1.1 GHz and at
+1.0 GHz. What differs for the integrator is the following:
+
+* the abstract ``views/compact/sgpm.lef`` is 223.776 x 159.84 um (35,768 um2,
+  core 219.456 x 155.52 um), in place of 254.016 x 181.44 um,
+* every port keeps its edge, its layer (M5 on the north and south edges, M4
+  on the west and east) and its place in the order along the edge, and the
+  positions follow the new edges, as given in the table below,
+* the M7 bands are one sixth of the new width, x = 0 to 37.296 um and
+  186.480 to 223.776 um, and the abstract's M7 obstruction covers only the
+  span between them (37.296 to 186.480 um),
+* the timing views are ``views/compact/sgpm.slow.lib`` and ``sgpm.fast.lib``,
+  written one corner a session from the new layout.
+
+The pin stretches are given in the following table, in um from the die's
+south-west corner.
+
+==================================  =====  =====  ===================
+Ports                               Edge   Pins   Stretch
+==================================  =====  =====  ===================
+``nbr_*``                           north  82     39.80 to 122.65
+``org_*``                           north  162    123.37 to 184.28
+``cmd_*``                           west   66     113.20 to 155.34
+``ahb_*``, ``hclk``, ``hresetn``    south  88     39.52 to 76.09
+``res_*``, ``clk``, ``rst_n``       south  68     78.83 to 144.97
+``scan_*``, ``test_mode``           east   34     113.53 to 155.05
+==================================  =====  =====  ===================
+
+The ``nbr_*`` pins stand over the two regfiles at the north end of the
+central column, so their stretch now reaches east of the die's middle, with
+the ``org_*`` pins east of them. The command and scan pins enter above the
+prediction groups, which fill the lower 110.88 um of the core. The supply
+pins stay on M9. The constraints, port budgets, clocks, modes, scan chains
+(16, 15 on ``clk`` and one on ``hclk``), STATUS, ERROR and the 22-cycle bound
+are those of release 1.5.
+
+The files of release 2.0 are given in the following table.
+
+====================================  ==============================================
+File                                  Release 2.0
+====================================  ==============================================
+GDS, final netlist, SPEF              ``build/compact/layout``, ``build/compact/views``
+``sgpm.lef``                          ``views/compact/sgpm.lef``
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/compact/``
+Constraints                           ``build/compact/src/constraints`` (1.1 GHz),
+                                      ``build/compact/src/r11/constraints`` (1.0 GHz)
+Scan chains                           ``build/compact/layout/reports/scan_chains.rpt``
+====================================  ==============================================
+
 Release 1.5
 ===========
 

@@ -50,3 +50,10 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,release-1.5-clean-r15-1000,signoff,110.8,0.0,9.6,,0,8413.7,5c54baa
 2026-12-23,release-1.5-r15-release,signoff,19.8,0.0,9.6,,0,8413.7,5c54baa
 2026-12-23,release-1.5-r15-1000-release,signoff,110.8,0.0,9.6,,0,8413.7,5c54baa
+2026-12-23,compact-trial-south-groups-unrepaired,global_route,12.6,0.0,0.8,0,,,
+2026-12-23,compact-trial-north-groups-unrepaired,global_route,-12.1,,-10.7,1,,,
+2026-12-23,compact-first-layout-rf-off-grid,detail_route,,,,0,12,,
+2026-12-23,compact-rf-on-grid-1.4-band-straps,signoff-slack,23.0,,10.7,1,0,8431.1,
+2026-12-23,compact-six-band-straps-1100,signoff,15.5,0.0,10.3,0,0,8447.8,
+2026-12-23,compact-record-1100,signoff,15.5,0.0,10.3,,0,8447.8,5a3b668
+2026-12-23,compact-record-1000,signoff,106.5,0.0,10.3,,0,8447.8,5a3b668

@@ -29,6 +29,36 @@ sgpm_1100,setup_slack_ns,0.022972
 sgpm_1100,synth_cells,37818
 sgpm_1100,timed_endpoints,52339
 sgpm_1100,wire_length_um,432900
+sgpm_compact,bench_ctu_cycles,8642
+sgpm_compact,bench_latency_max,16
+sgpm_compact,cell_area_um2,8447.83
+sgpm_compact,core_area_um2,34129.8
+sgpm_compact,die_area_um2,35768.4
+sgpm_compact,excepted_endpoints,716
+sgpm_compact,exceptions,12
+sgpm_compact,hold_slack_ns,0.010315
+sgpm_compact,max_delays_ns,1
+sgpm_compact,period_ns,1
+sgpm_compact,power_mw,78.5914
+sgpm_compact,setup_slack_ns,0.106521
+sgpm_compact,synth_cells,39622
+sgpm_compact,timed_endpoints,52599
+sgpm_compact,wire_length_um,436302
+sgpm_compact_1100,bench_ctu_cycles,8642
+sgpm_compact_1100,bench_latency_max,16
+sgpm_compact_1100,cell_area_um2,8447.83
+sgpm_compact_1100,core_area_um2,34129.8
+sgpm_compact_1100,die_area_um2,35768.4
+sgpm_compact_1100,excepted_endpoints,212
+sgpm_compact_1100,exceptions,12
+sgpm_compact_1100,hold_slack_ns,0.010315
+sgpm_compact_1100,max_delays_ns,0.909
+sgpm_compact_1100,period_ns,0.909
+sgpm_compact_1100,power_mw,83.4544
+sgpm_compact_1100,setup_slack_ns,0.015521
+sgpm_compact_1100,synth_cells,39622
+sgpm_compact_1100,timed_endpoints,52599
+sgpm_compact_1100,wire_length_um,436302
 sgpm_eco,bench_ctu_cycles,8642
 sgpm_eco,bench_latency_max,16
 sgpm_eco,cell_area_um2,8176
