@@ -1256,3 +1256,29 @@ in the channels and four in the gaps between macro rows, and the unit
 islands stay in the command unit, the register block (two, on ``hclk``) and
 the result queue. REVISION 4 has bit 2 (CONFIG bit 10) on its TIEHI and the
 others on their TIELO.
+
+Figures
+-------
+
+The main figures of release 2.0 are given in the following table, from the
+whole sign-offs of both configurations with ``--record`` (run record
+"Sign-off of release 2.0"), beside the release runs of 1.5.
+
+===================================  ==============  ==============  ==============  ==============
+Figure                               1.5 at 1.1 GHz  2.0 at 1.1 GHz  1.5 at 1.0 GHz  2.0 at 1.0 GHz
+===================================  ==============  ==============  ==============  ==============
+Setup at SS, func                    +19.8 ps        +15.5 ps        +110.8 ps       +106.5 ps
+Setup at SS, shift                   +731.0 ps       +709.9 ps       +192.7 ps       +180.7 ps
+Hold at FF                           +9.6 ps         +10.3 ps        +9.6 ps         +10.3 ps
+Power, TT, workload                  82.87 mW        83.45 mW        78.06 mW        78.59 mW
+Static drop VDD / VSS, TT            1.65 / 1.36%    1.43 / 1.15%    1.51 / 1.26%    1.31 / 1.05%
+Placed standard cells                51,922          52,122          51,922          52,122
+Cell area                            8,413.7 um2     8,447.8 um2     8,413.7 um2     8,447.8 um2
+===================================  ==============  ==============  ==============  ==============
+
+The utilization is 59.64% at the floorplan and 62.9% after routing. The
+routed wire is 436,302 um, 40.7% of it on M5 to M7, and global routing ended
+with no gcell edge over its adjusted capacity. The ``clk`` tree has an
+insertion of 271.3 ps at SS and a skew of 22.0 ps, 11.2 ps at the port
+registers. SLVT cells are 6.1% of the total, and no standard cell lies more
+than 20.4 um from an island centre.
