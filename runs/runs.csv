@@ -57,3 +57,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-23,compact-six-band-straps-1100,signoff,15.5,0.0,10.3,0,0,8447.8,
 2026-12-23,compact-record-1100,signoff,15.5,0.0,10.3,,0,8447.8,5a3b668
 2026-12-23,compact-record-1000,signoff,106.5,0.0,10.3,,0,8447.8,5a3b668
+2026-12-24,release-2.0-clean-compact-1100,signoff,15.5,0.0,10.3,,0,8447.8,65a6f82
+2026-12-24,release-2.0-clean-compact-1000,signoff,106.5,0.0,10.3,,0,8447.8,65a6f82
+2026-12-24,release-2.0-compact-1100-release,signoff,15.5,0.0,10.3,,0,8447.8,65a6f82
+2026-12-24,release-2.0-compact-1000-release,signoff,106.5,0.0,10.3,,0,8447.8,65a6f82
