@@ -368,3 +368,4 @@ include eco/r13/r13.mk
 include r14/r14.mk
 include eco/r15/r15.mk
 include compact/compact.mk
+include lowpower/activity.mk
