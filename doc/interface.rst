@@ -257,6 +257,7 @@ Release         REVISION  CONFIG at 16 lanes
 1.4             2         0x00000210
 1.5             3         0x00000310
 2.0             4         0x00000410
+2.1             5         0x00000510
 ==============  ========  ====================
 
 CONFIG is constant, so it reads the same value in the first ``hclk`` cycle
@@ -266,7 +267,9 @@ a later revision can set it (SGPM Search Engine Specification, section
 "Release 1.4: a new base with spare cells"). Release 1.5 sets REVISION 3 in
 that way (section "Release 1.5: a metal-only change on the 1.4 base").
 Release 2.0, the compact derivative, has bit 10 on its TIEHI and reads
-REVISION 4 (section "Release 2.0: a compact derivative"). Releases
+REVISION 4 (section "Release 2.0: a compact derivative"). Release 2.1, its
+power release, has bits 8 and 10 on their TIEHI and reads REVISION 5
+(section "Release 2.1: power recovery on the compact derivative"). Releases
 1.4 and 1.5 return result bits 63:61 as release 1.3 does. The STATUS bits are
 given in the following table.
 

@@ -1282,3 +1282,181 @@ with no gcell edge over its adjusted capacity. The ``clk`` tree has an
 insertion of 271.3 ps at SS and a skew of 22.0 ps, 11.2 ps at the port
 registers. SLVT cells are 6.1% of the total, and no standard cell lies more
 than 20.4 um from an island centre.
+
+Release 2.1: power recovery on the compact derivative
+=====================================================
+
+Part
+----
+
+Release 2.1 is release 2.0 with less power in the same slot. The encoder
+core's budget is set by eight engines at once, so the cells' power on the
+sustained workload must fall by 12%. The function is release 1.5's with
+REVISION 5, and the die, rows, pin places, M7 bands, macro places, power grid
+and island rule are those of release 2.0. The RTL gains register clock gates,
+and the layout is 2.0's flow on the new netlist, closed at 0.909 ns and signed
+off on one database at 1.1 GHz and at 1.0 GHz.
+
+=========================  =====================================  ======================================
+Item                       Release 2.0                            Release 2.1
+=========================  =====================================  ======================================
+Function                   1.5's, REVISION 4 (CONFIG 0x00000410)  1.5's, REVISION 5 (CONFIG 0x00000510)
+Outline, pins, bands       223.776 x 159.84 um, derived           the same, set and frozen
+Cells' power at 0.909 ns   18.539 mW (measured)                   at most 16.3 mW
+Cells' power at 1.0 ns     16.883 mW (measured)                   at most 15.0 mW
+Register clock gates       76                                     90
+Macros' Liberty part       36.91 mW at 0.909 ns, ungated          reported apart, as an estimate
+=========================  =====================================  ======================================
+
+The cells' power is the sign-off's ``clock_power_mw + sequential_power_mw +
+combinational_power_mw`` (goal ``cell_power_mw``). It leaves out the macros'
+Liberty part, which the kit charges on every clock edge whatever the enables
+do, and the stated 28 mW. The limits of 16.3 and 15.0 mW were set from an
+estimate of 18.5 and 17.0 mW. The measured 2.0 figures make them 12.1% and
+11.2% below release 2.0, so a saving of 2.24 mW at 0.909 ns and 1.88 mW at
+1.0 ns is needed.
+
+The sources of 1.0 to 2.0 are not edited. Release 2.1 is a set of patches in
+``lowpower/`` applied after release 2.0's to a copy of the sources, and
+``make lowpower`` builds it into ``build/lowpower``.
+
+Breakdown of release 2.0
+------------------------
+
+``make lowpower-breakdown`` divides 2.0's sign-off power by cell class and by
+unit (``lowpower/breakdown.py``, table ``lowpower/breakdown_2.0.rst``). A
+cell without a unit in its name takes the units of the flops in its fan-in,
+and a clock buffer those of the flops below it. The classes at 0.909 ns are
+given in the following table.
+
+================================  ======  ========
+Class                              Cells  mW
+================================  ======  ========
+Flops on an ungated clock          1,672  2.233
+Flops behind a clock gate         10,696  6.839
+Clock gates                           76  0.092
+Clock-tree buffers, ungated          155  2.282
+Clock-tree buffers, gated            487  2.311
+Other buffers                     10,330  0.875
+Logic and inverters               28,706  3.908
+Cells' power                      52,130  18.539
+================================  ======  ========
+
+Of the flops on the ungated ``clk``, 1,595 draw 2.185 mW, about 1.33 uW each,
+and the 77 on ``hclk`` draw 0.049 mW. A flop behind a closed gate draws 0.01
+to 0.06 uW. The ungated ``clk`` flops lie in ``u_cmd`` (0.527 mW),
+``u_nbr_store`` (0.471), ``u_select`` (0.315), ``u_pred`` (0.230),
+``u_satd`` (0.146), ``u_latency_check`` (0.138), ``u_status_xfer``
+(0.127) and the spare islands (0.110). ``u_blend`` is gated already (452 of
+457 flops) and its gates are open in 70% of the workload's cycles. The
+ungated part of the tree holds 155 buffers, not the 117 first counted, and
+draws 2.28 mW of a 4.68 mW tree. The table also gives each ungated register
+with the share of the 17,714 workload cycles in which it changes.
+
+Levers
+------
+
+Each lever's saving at 0.909 ns was estimated from the breakdown before the
+layout, as given in the following table. The 12% is claimed without lever 5.
+
+===  ==============================================  ==================
+No.  Lever                                           Expected saving
+===  ==============================================  ==================
+1    Register clock gates, 14 gates, 1,052 flops     1.27 mW
+2    Leaf buffers stopped by the new gates           0.35 to 0.6 mW
+3    Clock buffers sized to their loads              0.4 to 0.6 mW
+4    Cells sized down on slack                       up to 0.2 mW
+5    Macro clock gates                               reported apart
+===  ==============================================  ==================
+
+Lever 1 is each group's flop power times the share of cycles in which its
+gate stays shut, less the gate's own clock pin. The gates and their expected
+open shares (``lowpower/gates.tsv``) are given in the following table.
+
+===================================  ===============================================  =====  =====
+Gate                                 Enable                                           Flops  Open
+===================================  ===============================================  =====  =====
+``u_cmd.u_desc_gate``                ``take_header | take_cand0 | take_cand1``        263    3.0%
+``u_nbr_store.u_out_gate``           ``read_pending | out_pop``                       240    8.2%
+``u_status_xfer.u_count_gate``       ``count_step | core_rst``                        33     1.1%
+``u_status_xfer.u_snap_gate``        ``snap_load``                                    45     6.0%
+``u_latency_check.u_stamp_gate``     ``last_read``                                    64     7.8%
+``u_latency_check.u_measured_gate``  ``cost_valid && pending``                        8      7.8%
+``u_latency_check.u_max_gate``       ``measured_valid | core_rst``                    8      7.9%
+``u_select.u_rank_gate``             ``cost_valid``                                   53     7.8%
+``u_select.u_header_gate``           ``rh_push``                                      96     1.0%
+``u_select.u_res_gate``              ``complete[head_ptr] | complete[head_ptr + 1]``  64     2.0%
+``u_pred.u_gate_angle``              ``load_angle_now | strip_end``                   80     6.2%
+``u_pred.u_project.u_gate_step``     ``build_start | running``                        48     21.4%
+``u_satd.u_total_gate``              ``pair_valid | core_rst``                        23     70.3%
+``u_satd.u_cost_gate``               ``candidate_done``                               27     7.8%
+===================================  ===============================================  =====  =====
+
+Lever 2 follows from the tree's structure. A gate stands where the existing 76
+stand, one level above a root buffer of its own and the leaf buffers of its
+registers, so the leaves of about 1,050 flops (some 46 leaf buffers of 14.7 uW
+at 23 sinks each) switch only while their gate is open. New root buffers
+behind the 14 gates take back part of it.
+
+Lever 3 lets the tree builder choose BUFx4f and BUFx6f as well as BUFx12f. A
+BUFx12f that switches every cycle draws 6.4 uW of internal power before its
+load, and most leaves drive 15 to 35 clock pins that a smaller cell drives
+within the slew limit. The root stays a BUFx16f and the macro taps stay
+BUFx12f.
+
+Lever 4 recovers power on paths with slack after the repair at global route.
+The router's repair already sizes every cell for area at the slack it aims
+at, so little is expected.
+
+Lever 5 puts a clock gate in place of each macro's tap buffer, opened by the
+macro's access enable (the RAMs' ``ce_in``, the regfiles' read and write
+enables), sized like the tap (ICGx4DC or larger) and placed by arrival time.
+It is taken only on a database that meets the goal without it, and only if
+macro-write hold at FF stays at least 10 ps and every macro gate's enable
+meets setup at SS. Its saving on the macros' Liberty part rests on the kit's
+abstract model and is reported apart.
+
+Vt swaps and operand isolation are not levers, and the workload, its cycles
+per CTU and the activity are 2.0's.
+
+Gating rules
+------------
+
+Every flop is reset synchronously, since the kit's scan flops have no reset
+pin. A gated register that has a reset is therefore enabled by its load
+condition or ``core_rst``: ``u_status_xfer.cu_count`` and ``low_full``,
+``u_satd.total`` and ``u_latency_check.latency_max``. The snapshot
+registers of ``u_status_xfer`` (``snap_count``, ``snap_latency``,
+``snap_error``), which a core reset must leave alone for the ``hclk`` side,
+have no ``core_rst`` term.
+
+No gate enable depends combinationally on a port input (``res_ready``,
+``cmd_valid``, ``nbr_valid``, ``org_valid``). A gate's enable pin needs about
+27 ps more setup than a flop's D pin and is clocked about 79 ps earlier, which
+the ports' budgets cannot pay at 0.909 ns. ``u_select.res_data`` keeps its
+enable multiplexer, which ``res_ready`` drives, behind a coarse gate that
+opens while the head entry or the next is complete. Release 1.0's gate of the
+original sample edge register (``u_org_queue.u_edge_gate``) takes
+``org_valid`` and is kept as built, since its path has been signed off since
+1.0.
+
+The following stay on the ungated ``clk``:
+
+* the synchronisers, ``u_core_reset`` and the spare flops, which must see
+  every edge,
+* free-running counters (``u_latency_check.now``),
+* valid, pointer and count bits, each of which changes in most of its
+  cycles or is a single flop,
+* the port input registers ``u_nbr_store.in_data`` and the command skid
+  buffer, which load on every free cycle so that the late ``nbr_valid`` and
+  ``cmd_valid`` drive no enable,
+* registers that change in more than half of the cycles (``u_satd.pair_sum``,
+  ``u_pred.row_pos``), where a gate costs more than it saves.
+
+Every new gate is opened by ``scan_en`` in shift, like the existing ones.
+
+REVISION 5
+----------
+
+REVISION 5 has bits 0 and 2 (CONFIG bits 8 and 10) on the TIEHI of their
+pairs and bits 1 and 3 on their TIELO. CONFIG reads 0x00000510.
