@@ -369,3 +369,4 @@ include r14/r14.mk
 include eco/r15/r15.mk
 include compact/compact.mk
 include lowpower/activity.mk
+include lowpower/lowpower.mk
