@@ -16,7 +16,7 @@ LOWPOWER_REPORTS  = $(LOWPOWER_LAYOUT)/reports
 LOWPOWER_LOGS     = $(LOWPOWER_LAYOUT)/logs
 LOWPOWER_STAMPS   = $(LOWPOWER_DIR)/stamps
 LOWPOWER_CHECKS   = $(LOWPOWER_DIR)/checks
-LOWPOWER_PATCHES  = lowpower/rtl.patch lowpower/model.patch lowpower/bench.patch
+LOWPOWER_PATCHES  = lowpower/rtl.patch lowpower/model.patch lowpower/bench.patch lowpower/flow.patch
 LOWPOWER_SCRIPTS  = $(sort $(wildcard lowpower/flow/*))
 LOWPOWER_CONFIG   = signoff/sgpm_lowpower_1100.toml
 LOWPOWER_CONFIG_1000 = signoff/sgpm_lowpower.toml
@@ -101,4 +101,6 @@ lowpower-stage: lowpower-src
 
 endif
 
+include lowpower/checks.mk
 include lowpower/sources.mk
+include lowpower/picture.mk
