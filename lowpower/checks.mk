@@ -4,7 +4,7 @@
 
 .PHONY: lowpower-check-floorplan lowpower-check-floorplan-selftest lowpower-scan-sim lowpower-xcheck lowpower-vt-share \
   lowpower-reset-values lowpower-spare-count lowpower-tie-query lowpower-island-map lowpower-clock-ports lowpower-clock-ports-selftest \
-  lowpower-clock-registers lowpower-clock-registers-selftest lowpower-own-checks lowpower-own-selftest lowpower-checks lowpower-signoff-1100 lowpower-signoff-1000 lowpower-signoff \
+  lowpower-clock-registers lowpower-clock-registers-selftest lowpower-gate-checks lowpower-own-checks lowpower-own-selftest lowpower-checks lowpower-signoff-1100 lowpower-signoff-1000 lowpower-signoff \
   update-lowpower-views
 
 ifndef LOWPOWER_SUBMAKE
@@ -161,8 +161,17 @@ lowpower-clock-registers-selftest: lowpower-src
 # All own checks and their self-tests
 # ============================================================================
 
+# The gate checks of release 2.1 on the final netlist: no port in a gate
+# enable, the core reset from a random start, each new gate's open cycles and
+# the unit test of the latency maximum
+lowpower-gate-checks: lowpower-src
+	@test -f $(LOWPOWER_LAYOUT)/6_final.v || { echo "lowpower: FAIL, no final netlist in $(LOWPOWER_LAYOUT)"; exit 1; }
+	$(MAKE) --no-print-directory lowpower-gate-fanin NETLIST=$(LOWPOWER_LAYOUT)/6_final.v
+	$(MAKE) --no-print-directory lowpower-reset-random RESET_NETLIST=$(LOWPOWER_LAYOUT)/6_final.v
+	$(MAKE) --no-print-directory lowpower-gate-activity lowpower-latency-unit
+
 lowpower-own-checks: lowpower-spare-count lowpower-tie-query lowpower-island-map lowpower-reset-values lowpower-clock-ports \
-  lowpower-clock-registers
+  lowpower-clock-registers lowpower-gate-checks
 
 # Each own check on a broken input: faults planted in the placed DEF, the
 # hand-written netlist, the layout without one island cell, a map with a
@@ -173,7 +182,9 @@ lowpower-own-checks: lowpower-spare-count lowpower-tie-query lowpower-island-map
 LOWPOWER_XCHECK_SELFTEST_ARGS = --rtl $$(RTL_FILES) --sim "$$(SIM_RUN)" --yosys "$$(YOSYS)" --threads $$(THREADS) \
   --liberty $$(CHECK_LIBS)
 
-lowpower-own-selftest: lowpower-check-floorplan-selftest lowpower-clock-ports-selftest lowpower-clock-registers-selftest
+lowpower-own-selftest: lowpower-check-floorplan-selftest lowpower-clock-ports-selftest lowpower-clock-registers-selftest \
+  lowpower-gate-fanin-selftest lowpower-gate-activity-selftest lowpower-reset-random-selftest lowpower-reset-random-faults \
+  lowpower-bench-negative-selftest lowpower-latency-unit-selftest
 	@test -f $(LOWPOWER_LAYOUT)/6_final.def || { echo "lowpower: FAIL, no layout $(LOWPOWER_LAYOUT)/6_final.def"; exit 1; }
 	$(PYTHON) r14/spare_check.py --selftest
 	$(PYTHON) r14/island_map.py $(LOWPOWER_MAP_ARGS) --selftest

@@ -22,7 +22,7 @@ LOWPOWER_CONFIG   = signoff/sgpm_lowpower_1100.toml
 LOWPOWER_CONFIG_1000 = signoff/sgpm_lowpower.toml
 
 .PHONY: lowpower lowpower-src lowpower-synth lowpower-place lowpower-grt lowpower-route lowpower-layout \
-  lowpower-stage lowpower-picture ci-lowpower-early
+  lowpower-stage ci-lowpower-early
 
 ifndef LOWPOWER_SUBMAKE
 
@@ -99,8 +99,28 @@ lowpower: lowpower-layout
 lowpower-stage: lowpower-src
 	$(LOWPOWER_MAKE) $(LOWPOWER_STAGE)
 
+# Both grades' constraints on the placed database before any routing, the
+# spare and tie checks on the synthesized netlist, and the island map of the
+# placed layout with its self-test
+ci-lowpower-early: lowpower-src
+	$(LOWPOWER_MAKE) $(LOWPOWER_LAYOUT)/3_4_place_dp.odb
+	$(SIGNOFF) run $(LOWPOWER_CONFIG) --early $(LOWPOWER_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_lowpower_early
+	$(SIGNOFF) run $(LOWPOWER_CONFIG_1000) --early $(LOWPOWER_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_lowpower_early_1000
+	@mkdir -p $(LOWPOWER_CHECKS)/own
+	$(PYTHON) r14/spare_check.py count --netlist $(LOWPOWER_SYNTH)/sgpm.v --report $(LOWPOWER_CHECKS)/own/spare_count_synth.rpt
+	$(PYTHON) r14/spare_check.py ties --revision 5 --netlist $(LOWPOWER_SYNTH)/sgpm.v --report $(LOWPOWER_CHECKS)/own/tie_query_synth.rpt
+	$(PYTHON) r14/island_map.py --def $(LOWPOWER_LAYOUT)/3_4_place_dp.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --settings $(LOWPOWER_SRC)/flow/settings.tcl --chains $(LOWPOWER_REPORTS)/scan_chains.rpt \
+	  --report $(LOWPOWER_CHECKS)/own/island_map_placed.rpt --rst $(LOWPOWER_CHECKS)/own/islands_placed.rst
+	@tail -4 $(LOWPOWER_CHECKS)/own/island_map_placed.rpt
+	$(PYTHON) r14/island_map.py --def $(LOWPOWER_LAYOUT)/3_4_place_dp.def --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --settings $(LOWPOWER_SRC)/flow/settings.tcl --selftest
+
 endif
 
 include lowpower/checks.mk
 include lowpower/sources.mk
 include lowpower/picture.mk
+include lowpower/unit.mk

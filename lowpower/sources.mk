@@ -121,5 +121,6 @@ ci-lowpower-sources: lowpower-src r15-src compact-src
 	$(MAKE) --no-print-directory lowpower-gate-activity lowpower-gate-activity-selftest
 	$(MAKE) --no-print-directory lowpower-reset-random RESET_NETLIST=$(LOWPOWER_SYNTH)/sgpm.v
 	$(MAKE) --no-print-directory lowpower-reset-random-selftest lowpower-reset-random-faults
+	$(MAKE) --no-print-directory lowpower-latency-unit-selftest
 
 endif
