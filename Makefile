@@ -303,8 +303,8 @@ SIGNOFF_CONFIG = signoff/sgpm.toml
 # The project's own checks run on the final layout beside the command, for
 # release 1.0, then for the ECO of release 1.1, the 1.1 GHz grade, the
 # functional ECO of release 1.3, the new base of release 1.4 and the
-# metal-only change of release 1.5 and the compact derivative of release 2.0,
-# each of the last three at both grades
+# metal-only change of release 1.5, the compact derivative of release 2.0 and
+# its power release 2.1, each of the last four at both grades
 signoff: gds final views check-floorplan
 	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
@@ -314,6 +314,7 @@ signoff: gds final views check-floorplan
 	$(MAKE) r14-signoff
 	$(MAKE) r15-signoff
 	$(MAKE) compact-signoff
+	$(MAKE) lowpower-signoff
 
 # Margins by path class: the worst endpoints of the last sign-off run, and
 # the worst paths from and to the macros at each corner
