@@ -74,6 +74,38 @@ sgpm_eco,setup_slack_ns,0.033421
 sgpm_eco,synth_cells,37818
 sgpm_eco,timed_endpoints,52339
 sgpm_eco,wire_length_um,426469
+sgpm_lowpower,bench_ctu_cycles,8642
+sgpm_lowpower,bench_latency_max,16
+sgpm_lowpower,cell_area_um2,8409.15
+sgpm_lowpower,cell_power_mw,14.7601
+sgpm_lowpower,core_area_um2,34129.8
+sgpm_lowpower,die_area_um2,35768.4
+sgpm_lowpower,excepted_endpoints,722
+sgpm_lowpower,exceptions,12
+sgpm_lowpower,hold_slack_ns,0.010449
+sgpm_lowpower,max_delays_ns,1
+sgpm_lowpower,period_ns,1
+sgpm_lowpower,power_mw,76.4656
+sgpm_lowpower,setup_slack_ns,0.085605
+sgpm_lowpower,synth_cells,39455
+sgpm_lowpower,timed_endpoints,52627
+sgpm_lowpower,wire_length_um,438180
+sgpm_lowpower_1100,bench_ctu_cycles,8642
+sgpm_lowpower_1100,bench_latency_max,16
+sgpm_lowpower_1100,cell_area_um2,8409.15
+sgpm_lowpower_1100,cell_power_mw,16.2051
+sgpm_lowpower_1100,core_area_um2,34129.8
+sgpm_lowpower_1100,die_area_um2,35768.4
+sgpm_lowpower_1100,excepted_endpoints,212
+sgpm_lowpower_1100,exceptions,12
+sgpm_lowpower_1100,hold_slack_ns,0.010449
+sgpm_lowpower_1100,max_delays_ns,0.909
+sgpm_lowpower_1100,period_ns,0.909
+sgpm_lowpower_1100,power_mw,81.1172
+sgpm_lowpower_1100,setup_slack_ns,0.021273
+sgpm_lowpower_1100,synth_cells,39455
+sgpm_lowpower_1100,timed_endpoints,52627
+sgpm_lowpower_1100,wire_length_um,438180
 sgpm_r13,bench_ctu_cycles,8642
 sgpm_r13,bench_latency_max,16
 sgpm_r13,cell_area_um2,8192.41
