@@ -210,10 +210,10 @@ lowpower-checks: lowpower-check-floorplan lowpower-own-checks
 	$(LOWPOWER_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(LOWPOWER_REPORTS)/clock_6_final.$$corner.rpt; done
 
-lowpower-signoff-1100: lowpower lowpower-checks
+lowpower-signoff-1100: lowpower lowpower-checks r15-src compact-layout
 	signoff run $(LOWPOWER_CONFIG)
 
-lowpower-signoff-1000: lowpower lowpower-checks
+lowpower-signoff-1000: lowpower lowpower-checks r15-src compact-layout
 	signoff run $(LOWPOWER_CONFIG_1000)
 
 lowpower-signoff: lowpower-signoff-1100 lowpower-signoff-1000
