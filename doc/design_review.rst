@@ -561,6 +561,101 @@ help. The findings are given in the following table.
        and the sign-off's frozen ``pin_order`` against the 1.5 final DEF;
        the arrangement comparison at global placement and global route.
 
+Review of release 2.1
+=====================
+
+The plan of release 2.1 (SGPM Search Engine Specification, section "Release
+2.1: power recovery on the compact derivative") and its two limits files
+were read against the RTL, the layout flow, the 1.4 instance power, release
+2.0's records and the sign-off's help. The findings are given in the
+following table, each with the run or test that covers it (run record "Power
+recovery of release 2.1").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Every flop is reset synchronously, so a gate opened only by its load
+       condition stays shut during ``core_rst``. ``u_status_xfer.cu_count``
+       would keep its count through a core reset and ``u_satd.total`` would
+       add a partial sum to the first cost after it.
+     - serious
+     - A gated register with a reset is enabled by its load condition or
+       ``core_rst`` (``cu_count``, ``total``, ``latency_max``). The
+       snapshot registers take no ``core_rst``. Synchronisers,
+       ``u_core_reset``, free-running counters and the spare flops stay on
+       the ungated ``clk``.
+     - ``make lowpower-bench-negative``: the core reset run fails on a copy
+       without ``core_rst`` in ``u_count_gate`` (CU_COUNT reads
+       ``xxxxxxxx``). ``make lowpower-reset-random`` on the final netlist
+       from a random start passes in 3 of 3 seeds and fails on that copy in
+       3 of 3. The bench misses the term removed from ``u_total_gate`` and
+       ``u_max_gate``, which stay listed; the random start catches them in 3
+       and 4 of 6 seeds (``make lowpower-reset-random-faults``) and the unit
+       test of the latency check catches the second in 6 of 6.
+   * - L2
+     - The flow derives the die from the cell area, and gating moves that
+       area toward the edge where the rule gives a smaller die with every pin
+       moved. Ports and pin order alone would pass a moved pin.
+     - serious
+     - The core is set to 2.0's in ``lowpower/flow.patch``, and both
+       configurations freeze ports, pins, pin order and outline against
+       2.0's final DEF, with the LEF held equal to ``views/compact``'s.
+     - The sign-off's frozen check (4 of 4) and rebuilt views at both
+       grades; the LEF is byte for byte 2.0's.
+   * - L3
+     - The flow's macro taps walk the tree through buffers only, so a gate in
+       a macro wrapper would leave the macro late behind it, near -55 ps of
+       hold at its inputs.
+     - serious
+     - A macro gate, if taken, is the macro's tap in place of the buffer,
+       ICGx4DC, at its place, and only if macro-write hold at FF stays at
+       least 10 ps and its enable meets setup at SS.
+     - Trial T5: enables met setup at SS, macro-write hold at FF fell to
+       +9.3 ps and the equivalence check found the 12 macro clock pins
+       changed. The lever stays out.
+   * - L4
+     - ``u_select.res_data`` is loaded on a condition that holds
+       ``res_ready``, so a gate on it would end that port's path at an
+       enable pin.
+     - serious
+     - No new gate enable depends combinationally on a port input.
+       ``res_data`` keeps its enable multiplexer behind a coarse gate on
+       ``complete``.
+     - ``make lowpower-gate-fanin`` on the synthesized and final netlists
+       (90 gates, no port; release 1.0's ``u_org_queue.u_edge_gate`` listed
+       with ``org_valid``); its self-test fails on a planted ``res_ready``
+       term. Port input setup at SS +21.3 ps.
+   * - L5
+     - The plan's list of ungated units was wrong and the gated-flop cost too
+       high, so gating alone could not reach the goal.
+     - minor
+     - Three levers with their expected shares, written before layout.
+     - ``lowpower/breakdown_2.0.rst``; gates 1.30 mW against 1.27 mW
+       expected, tree 0.51 mW, clock buffers sized to their loads 0.60 mW,
+       sizing on slack 0.01 mW.
+   * - L6
+     - The macro taps and the pins they drive are cell power, so macro gates
+       would take part of the goal on the kit's abstract model.
+     - minor
+     - The 12% is met without macro gates, and their share is reported
+       apart.
+     - The record runs without macro gates (16.205 mW); trial T5 with them
+       (16.113 mW, 0.09 mW of the cells' saving).
+   * - L7
+     - 2.1's flow through placement beside 2.0's would take CI past 20
+       minutes.
+     - minor
+     - 2.1's flow through placement replaces 2.0's in CI; 2.0's bench and
+       cases stay, and ``make signoff`` rebuilds its layout.
+     - CI time in a clean clone (README, section "Release 2.1").
+
 Figures rechecked
 =================
 

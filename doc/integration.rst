@@ -224,6 +224,42 @@ Scan chains                           ``build/eco_r13/layout/reports/scan_chains
 The 1.1 GHz grade keeps the function of release 1.2, so its result bits
 63:61 and its REVISION read 0.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with less power. It drops into release 2.0's
+place unchanged: ``make lowpower`` lays it out into ``build/lowpower`` on 2.0's
+die, rows, pin places, M7 bands, macro places and grid, and one database is
+signed off at 1.1 GHz and at 1.0 GHz. What differs for the integrator is the
+following:
+
+* CONFIG reads 0x00000510 (REVISION 5); nothing else at the ports changes,
+* the cells draw 16.21 mW on the workload at 0.909 ns and 14.76 mW at
+  1.0 ns, against 18.54 and 16.88 mW in 2.0 (the sign-off's
+  ``cell_power_mw``; the macros' part is unchanged),
+* ``views/lowpower/sgpm.lef`` equals ``views/compact/sgpm.lef`` byte for
+  byte, and the sign-off freezes ports, pins, pin order and outline against
+  2.0's final DEF,
+* the timing views are ``views/lowpower/sgpm.slow.lib`` and
+  ``sgpm.fast.lib``, written from the new layout; the ``clk`` insertion at SS
+  is 251.5 ps (2.0: 271.3 ps), and port budgets are met as in 2.0.
+
+The constraints, port budgets, clocks, modes, scan chains (16, 15 on ``clk``
+and one on ``hclk``; every new gate opens with ``scan_en``), STATUS, ERROR
+and the 22-cycle bound are those of release 2.0. The files of release 2.1 are
+given in the following table.
+
+====================================  ==============================================
+File                                  Release 2.1
+====================================  ==============================================
+GDS, final netlist, SPEF              ``build/lowpower/layout``, ``build/lowpower/views``
+``sgpm.lef``                          ``views/lowpower/sgpm.lef`` (equal to 2.0's)
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/lowpower/``
+Constraints                           ``build/lowpower/src/constraints`` (1.1 GHz),
+                                      ``build/lowpower/src/r11/constraints`` (1.0 GHz)
+Scan chains                           ``build/lowpower/layout/reports/scan_chains.rpt``
+====================================  ==============================================
+
 Release 2.0
 ===========
 

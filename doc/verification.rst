@@ -895,3 +895,102 @@ weaknesses of section 10.4 remain. In addition, the following apply.
   design and testbench, was not run with these checks.
 * The negative run compares REVISION 3 with REVISION 4 only. Variants with
   another REVISION bit on the wrong tie are not run.
+
+Release 2.1 bench
+=================
+
+Release 2.1 is release 2.0 with 14 register clock gates and REVISION 5
+(CONFIG 0x00000510, bits 8 and 10 on their TIEHI). Its testbench is a patch
+(``lowpower/bench.patch``) applied after ``compact/bench.patch`` in the copy
+that ``make lowpower-src`` builds under ``build/lowpower/src``. The patch
+changes REVISION from 4 to 5 and nothing else, and CONFIG_VALUE follows from
+it. No run, seed, plusarg, time limit or check of the locked testbench or of
+the earlier patches is removed or loosened. The runs still read their case
+files from ``build/r15/src``.
+
+Sign-off figures
+----------------
+
+``make lowpower-bench-full`` (``signoff run signoff/sgpm_lowpower_1100.toml
+--only design,bench,coverage,mutants -j 4``) gave the figures in the
+following table.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Design                            every item      14 of 14 items pass
+Testbench, RTL                    every run       11 of 11 runs pass
+Cycles per CTU                    16,000          8,642 (``+test=workload``)
+LATENCY                           22              16 in every run
+Line coverage                     90%             99.3% (1,025 of 1,032 lines)
+Branch coverage                   90%             96.4% (450 of 467 branches)
+Mutants caught, all modules       85%             93.3% (28 of 30), one more proved equivalent
+Mutants caught, control logic     70%             95% (19 of 20), two proved equivalent, one set aside
+================================  ==============  =====================================================
+
+Of the 17 branches left uncovered, seven are release 1.0's in
+``sgpm_gpm_weight`` and one in ``sgpm_pred``. The other nine are the hold
+arms of registers behind the new gates (for example ``else if (snap_load)``
+in ``sgpm_status_xfer``), which the gate opens only when the condition is
+true, so they cannot be reached. The survivors of the whole draw are release
+1.0's mutants 17 and 26. The control draw has a new survivor, mutant 103:
+``measured_valid && measured > latency_max`` stuck at 1 in
+``sgpm_latency_check``. Behind its gate, ``measured`` loads only with a cost,
+so the mutant keeps the last latency rather than the largest, and every
+candidate of the bench's workload has the same latency. It gets a unit test
+of its own (below).
+
+Gate checks
+-----------
+
+A gate enable held open is equivalent at the ports, and a gate that drops a
+reset term shows only after a core reset, so the following own checks stand
+beside the bench. Each was seen to fail on a bad input.
+
+* ``make lowpower-gate-activity`` (``lowpower/gate_activity.py``) runs the
+  workload on the patched RTL and counts each gate's open cycles. Each new
+  gate must match the share that the breakdown expects from release 2.0's
+  RTL (``lowpower/gates.tsv``) within 0.1 points, and none may be open in
+  every cycle. All 14 matched exactly, from 1.0% to 70.3% of 17,714 cycles.
+  Its self-test ties ``u_status_xfer.u_snap_gate`` open, which fails as open
+  in every one of the 17,714 cycles.
+* ``make lowpower-gate-fanin`` (``lowpower/gate_fanin.py``) traces every gate
+  enable to flops, macros and ports on the synthesized or the final netlist,
+  with ``scan_en`` and ``test_mode`` at 0. No enable of the 90 reaches a port
+  but release 1.0's ``u_org_queue.u_edge_gate``, listed with ``org_valid``.
+  The ``rst_n`` bypass of ``u_core_reset`` reaches the reset terms only
+  through ``test_mode``. Its self-test plants ``res_ready`` into an enable
+  (``ENA depends on handshake port res_ready``), an unparsed line, an
+  unknown cell, an empty file and a netlist without gates.
+* ``make lowpower-bench-negative`` (``lowpower/bench_negative.sh``) runs the
+  2.1 testbench on the 2.0 design, which fails on CONFIG alone
+  (``CONFIG reads 00000410 in the first cycle after hresetn, expected
+  00000510``), and the core reset run on copies of the RTL without
+  ``core_rst`` in one gate's enable. The copy of ``u_count_gate`` fails
+  (``CU_COUNT since the last core reset: register 010 reads xxxxxxxx,
+  expected 00000006``). The copies of ``u_total_gate`` and ``u_max_gate``
+  pass the bench and are listed as its misses: no core reset lands while
+  the sum is partial, and every candidate has the same latency.
+* ``make lowpower-reset-random`` (``lowpower/reset_random.sh``) runs the
+  core reset run on a netlist built with every flop, gate latch and memory
+  started at random, one seed a run. The final netlist passes in 3 of 3
+  seeds. The netlist of the ``u_count_gate`` copy fails in 3 of 3
+  (``CU_COUNT ... reads 62f12c4e, expected 00000005``), and
+  ``make lowpower-reset-random-faults`` sees the ``u_total_gate`` and
+  ``u_max_gate`` copies fail in 3 and 4 of 6 seeds.
+* ``make lowpower-latency-unit`` (``lowpower/latency_check_tb.sv``) drives
+  ``sgpm_latency_check`` alone with candidates of varied latency and core
+  resets at random, and compares LATENCY with the largest latency since the
+  last reset in every cycle. It passes 6 of 6 seeds on 2.1's and on 2.0's
+  module, and fails all 6 on mutant 103 and on the copy without the reset
+  term in ``u_max_gate``.
+
+Weaknesses
+----------
+
+* The bench cannot see a reset term missing from ``u_total_gate`` or
+  ``u_max_gate``. The random start catches them in only some seeds, so a
+  later change there is covered by the seed count.
+* The gate activity check compares open shares on the RTL, not on the
+  netlist, and a gate that drops a needed load shows only as a bench failure.
+* The unit test's model takes LATENCY to follow a cost by two edges exactly.

@@ -61,3 +61,10 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-2.0-clean-compact-1000,signoff,106.5,0.0,10.3,,0,8447.8,65a6f82
 2026-12-24,release-2.0-compact-1100-release,signoff,15.5,0.0,10.3,,0,8447.8,65a6f82
 2026-12-24,release-2.0-compact-1000-release,signoff,106.5,0.0,10.3,,0,8447.8,65a6f82
+2026-12-24,release-2.1-gates-cells-16.800mW,signoff-power,,,,,,8411.0,
+2026-12-24,release-2.1-t1-clock-buffers-cells-16.205mW,signoff-timing,21.3,0.0,10.4,,,8365.5,
+2026-12-24,release-2.1-t2-recover-power-cells-16.791mW,signoff-power,,,,,,8404.7,
+2026-12-24,release-2.1-t5-macro-gates-cells-16.113mW,signoff-slack,25.5,0.0,9.3,,,8405.6,
+2026-12-24,release-2.1-t6-skew-24ps-cells-16.451mW,signoff-power,,,,,,8394.4,
+2026-12-24,release-2.1-lowpower-1100,signoff,21.3,0.0,10.4,,0,8409.1,2cc47d7
+2026-12-24,release-2.1-lowpower-1000,signoff,85.6,0.0,10.4,,0,8409.1,2cc47d7
