@@ -41,7 +41,7 @@ LOWPOWER_FLOORPLAN = $(PYTHON) compact/check_floorplan.py --placed $(LOWPOWER_PL
   --settings $(LOWPOWER_SRC)/flow/settings.tcl --limits signoff/sgpm_lowpower.limits.toml \
   --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
-lowpower-check-floorplan: lowpower-src
+lowpower-check-floorplan: lowpower-src compact-layout
 	@test -f $(LOWPOWER_PLACED) || { echo "lowpower: FAIL, no placed layout in $(LOWPOWER_LAYOUT)"; exit 1; }
 	@mkdir -p $(LOWPOWER_REPORTS)
 	$(LOWPOWER_FLOORPLAN) --report $(LOWPOWER_REPORTS)/check_floorplan.rpt
@@ -210,10 +210,10 @@ lowpower-checks: lowpower-check-floorplan lowpower-own-checks
 	$(LOWPOWER_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(LOWPOWER_REPORTS)/clock_6_final.$$corner.rpt; done
 
-lowpower-signoff-1100: lowpower lowpower-checks r15-src compact-layout
+lowpower-signoff-1100: compact-layout r15-src lowpower lowpower-checks
 	signoff run $(LOWPOWER_CONFIG)
 
-lowpower-signoff-1000: lowpower lowpower-checks r15-src compact-layout
+lowpower-signoff-1000: compact-layout r15-src lowpower lowpower-checks
 	signoff run $(LOWPOWER_CONFIG_1000)
 
 lowpower-signoff: lowpower-signoff-1100 lowpower-signoff-1000
