@@ -112,7 +112,8 @@ lowpower-bench-full: lowpower-src r15-src
 	$(SIGNOFF) run $(LOWPOWER_CONFIG) --only design,bench,coverage,mutants -j 4 --out build/signoff/lowpower_bench_full
 
 # The patched bench on the patched RTL, the negative runs, the random-start
-# reset on the synthesized netlist and the gate checks
+# reset on the synthesized netlist and the gate checks. The reset runs that
+# must fail take three syntheses and stay in lowpower-own-selftest.
 ci-lowpower-sources: lowpower-src r15-src compact-src
 	$(SIGNOFF) run $(LOWPOWER_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_lowpower_sources
 	$(MAKE) --no-print-directory lowpower-bench-negative
@@ -120,7 +121,6 @@ ci-lowpower-sources: lowpower-src r15-src compact-src
 	$(MAKE) --no-print-directory lowpower-gate-fanin lowpower-gate-fanin-selftest
 	$(MAKE) --no-print-directory lowpower-gate-activity lowpower-gate-activity-selftest
 	$(MAKE) --no-print-directory lowpower-reset-random RESET_NETLIST=$(LOWPOWER_SYNTH)/sgpm.v
-	$(MAKE) --no-print-directory lowpower-reset-random-selftest lowpower-reset-random-faults
 	$(MAKE) --no-print-directory lowpower-latency-unit-selftest
 
 endif
