@@ -68,3 +68,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-2.1-t6-skew-24ps-cells-16.451mW,signoff-power,,,,,,8394.4,
 2026-12-24,release-2.1-lowpower-1100,signoff,21.3,0.0,10.4,,0,8409.1,2cc47d7
 2026-12-24,release-2.1-lowpower-1000,signoff,85.6,0.0,10.4,,0,8409.1,2cc47d7
+2026-12-24,release-2.1-clean-lowpower-1100,signoff,21.3,0.0,10.4,,0,8409.1,961550b
+2026-12-24,release-2.1-clean-lowpower-1000,signoff,85.6,0.0,10.4,,0,8409.1,961550b
+2026-12-24,release-2.1-lowpower-1100-release,signoff,21.3,0.0,10.4,,0,8409.1,961550b
+2026-12-24,release-2.1-lowpower-1000-release,signoff,85.6,0.0,10.4,,0,8409.1,961550b
