@@ -25,13 +25,24 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
   }
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+# The macros of a release (SYNTH_MACROS), by default the 64x256 RAM and the
+# regfile
+set macros {fakeram7_64x256 fakeregfile_128x64}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
+  read_liberty $lib_dir/$macro.lib
+}
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
-read_lef [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
-               $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef $lef_dir/fakeram7_64x256.lef $lef_dir/fakeregfile_128x64.lef]
+set lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+               $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach macro $macros {
+  lappend lefs $lef_dir/$macro.lef
+}
+read_lef $lefs
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, which the layout swaps

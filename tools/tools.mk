@@ -41,6 +41,7 @@ LANES       ?= 16
 SYNTH_DIR    = build/synth
 SYNTH_SDC    = constraints/sgpm_func.sdc
 SYNTH_KEEP  ?=
+SYNTH_MACROS ?=
 RTL_FILES    = rtl/sgpm_pkg.sv $(filter-out rtl/sgpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) $(SYNTH_KEEP)
 
@@ -52,12 +53,12 @@ synth: $(SYNTH_DIR)/sgpm.v
 # line, so a file that is touched but not edited starts no synthesis.
 $(SYNTH_DIR)/inputs.sha256: tools-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_RUN) LANES=$(LANES) $(SYNTH_SDC)"; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_RUN) LANES=$(LANES) $(SYNTH_SDC)$(if $(SYNTH_MACROS), SYNTH_MACROS=$(SYNTH_MACROS))"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_DIR)/sgpm.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages
-	SYNTH_KEEP=$(SYNTH_KEEP) $(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_KEEP=$(SYNTH_KEEP) SYNTH_MACROS="$(SYNTH_MACROS)" $(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.rpt
