@@ -204,8 +204,9 @@ including a CU whose fields were clamped. Only a core reset or a sequence error
 drops a CU without a result. The result is presented three cycles after the
 last cost of its CU reaches the selector. When no earlier result is waiting,
 ``res_valid`` therefore rises 19 cycles after the cycle in which the CU's last
-prediction read is issued at 16 lanes, and 20 cycles after it at 8 lanes. The
-result beat is given in the following table.
+prediction read is issued at 16 lanes, and 20 cycles after it at 8 lanes.
+Release 3.0 reads each word in two cycles and adds one cycle (section
+"Registers"). The result beat is given in the following table.
 
 =====  ============================================================
 Bits   Field
@@ -249,16 +250,17 @@ other             RAZ/WI
 Bits not listed read as 0 and ignore writes. REVISION tells the releases
 apart, as given in the following table.
 
-==============  ========  ====================
-Release         REVISION  CONFIG at 16 lanes
-==============  ========  ====================
-1.0, 1.1, 1.2   0         0x00000010
-1.3             1         0x00000110
-1.4             2         0x00000210
-1.5             3         0x00000310
-2.0             4         0x00000410
-2.1             5         0x00000510
-==============  ========  ====================
+==============  ========  =====  ==========
+Release         REVISION  LANES  CONFIG
+==============  ========  =====  ==========
+1.0, 1.1, 1.2   0         16     0x00000010
+1.3             1         16     0x00000110
+1.4             2         16     0x00000210
+1.5             3         16     0x00000310
+2.0             4         16     0x00000410
+2.1             5         16     0x00000510
+3.0             6         8      0x00000608
+==============  ========  =====  ==========
 
 CONFIG is constant, so it reads the same value in the first ``hclk`` cycle
 after ``hresetn`` is released as later. From release 1.4 each REVISION bit
@@ -269,8 +271,11 @@ that way (section "Release 1.5: a metal-only change on the 1.4 base").
 Release 2.0, the compact derivative, has bit 10 on its TIEHI and reads
 REVISION 4 (section "Release 2.0: a compact derivative"). Release 2.1, its
 power release, has bits 8 and 10 on their TIEHI and reads REVISION 5
-(section "Release 2.1: power recovery on the compact derivative"). Releases
-1.4 and 1.5 return result bits 63:61 as release 1.3 does. The STATUS bits are
+(section "Release 2.1: power recovery on the compact derivative"). Release
+3.0, the derivative with deep memories, runs 8 lanes, has bits 9 and 10 on
+their TIEHI and reads REVISION 6 (section "Release 3.0: a derivative with deep
+memories"). Releases 1.4 and 1.5 return result bits 63:61 as release 1.3
+does. The STATUS bits are
 given in the following table.
 
 ===  ==========  ====================================================================
@@ -314,6 +319,21 @@ presented to the selector. The pipeline after the issue point never stalls, so
 every candidate gives the same count, 16 at 16 lanes and 17 at 8 lanes. The
 selector update takes one cycle more (SGPM Search Engine Specification,
 section 3.2).
+
+From release 3.0 a candidate word is read in two cycles, operand A in the
+issue cycle and operand B in the next, so a candidate's last prediction read
+is the B read of its last word, one cycle after that word's issue, and
+LATENCY counts from that cycle. The result timing at 8 lanes is given in the
+following table (SGPM Search Engine Specification, section "Release 3.0: a
+derivative with deep memories").
+
+=====================================================  =====================  =======================
+Event                                                  From the last issue    From the last read
+=====================================================  =====================  =======================
+Cost of the last candidate at the selector (LATENCY)   18                     17
+Selector update                                        19                     18
+``res_valid`` rises, no earlier result waiting         21                     20
+=====================================================  =====================  =======================
 
 A transfer starts when ``ahb_hsel`` and ``ahb_hready`` are 1 and ``ahb_htrans``
 is NONSEQ or SEQ. Each transfer completes in its data phase with

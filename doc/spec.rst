@@ -1460,3 +1460,226 @@ REVISION 5
 
 REVISION 5 has bits 0 and 2 (CONFIG bits 8 and 10) on the TIEHI of their
 pairs and bits 1 and 3 on their TIELO. CONFIG reads 0x00000510.
+
+Release 3.0: a derivative with deep memories
+============================================
+
+Part
+----
+
+Release 3.0 is a smaller engine for the encoder core's next product line, at
+the same 4K30 rate, built with the kit's 256-word RAM. Its function is
+release 2.1's, clock gates included, with the prediction buffer in two
+``fakeram7_256x256`` macros, one per ping-pong set, ``LANES`` 8 and
+REVISION 6. It is laid out afresh with its own outline, floorplan, power grid,
+pin places and LEF, and signed off at 1.0 GHz with release 1.1's
+constraints. The differences are given in the following table.
+
+=====================  =======================================  =======================================
+Item                   Release 2.1                              Release 3.0
+=====================  =======================================  =======================================
+Function               1.5's, 90 clock gates, REVISION 5        the same, REVISION 6, ``LANES`` 8
+CONFIG                 0x00000510                               0x00000608
+Prediction buffer      eight ``fakeram7_64x256``, 12,449 um2    two ``fakeram7_256x256``, 5,586 um2
+Neighbour store        two ``fakeregfile_128x64``               the same
+Macros                 ten, 13,011 um2                          four, 6,148 um2
+Cycles per CTU         8,642 at 16 lanes                        about 13,700 at 8 lanes (limit 16,000)
+Outline                2.0's, 223.776 x 159.84 um               derived at 46%, about 202 x 146 um
+Grades                 1.1 GHz and 1.0 GHz                      1.0 GHz
+=====================  =======================================  =======================================
+
+The sources of 1.0 to 2.1 are not edited. Release 3.0 is a set of patches in
+``deep/`` applied after release 2.1's to a copy of the sources, with the
+project's own model of the 256-word RAM in ``deep/models``. ``make deep``
+builds it into ``build/deep``. The limits are those of release 1.0 at
+1.0 GHz, with a cell ceiling of 96,000 and a 256x256 counted at 6 mW for the
+drop (``signoff/sgpm_deep.limits.toml``).
+
+Memory organisation
+-------------------
+
+Each set's RAM holds the four angle slots of one CU, as the four 64-word
+macros of a set did. A word holds 16 ten-bit samples in bits 159:0, two rows
+of eight samples of one 8x8 block, in the order of section 5. The address is
+formed as follows::
+
+    address[7:6] = angle slot (0 to 3)
+    address[5:0] = word of the CU (0 to 3 at 8x8, 0 to 15 at 16x16,
+                   0 to 63 at 32x32)
+
+The macro has no write mask, so every write is a whole word and bits 255:160
+are written as zero. They are never read. The predictor writes one word every
+two cycles into the set it owns, through the write register in the channel,
+as before. The wrapper ``sgpm_ram_256x256`` drives the chip enable on a read
+or a write, the write enable on a write, and the write address in a write
+cycle.
+
+The kit's Verilog of the 256x256 has the pins of its LEF, but a write ORs the
+new word into the stored one, which a buffer rewritten for every CU cannot
+use. The project's behavioural model in ``deep/models`` replaces the word on a
+write and leaves the read data unchanged in a write cycle, as the models of
+the other two macros do.
+
+Read schedule
+-------------
+
+The RAM is single-ported and gives one word per cycle, and a candidate word
+needs two, operand A and operand B. The read issue therefore runs at 8 lanes,
+one candidate word every two cycles, as 1.0's 8-lane build does. Operand A is
+read in the issue cycle t and operand B in cycle t+1 from the same RAM. Each
+set's channel holds a read register, which takes the RAM's word in the cycle
+after each read, and an A-hold register, which keeps A for one cycle so that
+A and B reach the group select register together in cycle t+3. A candidate
+whose two slots are equal reads its word once: no read is made in t+1, and
+the read register keeps the A word for operand B. The predictor's write
+register and the read port never meet, since a set is written only while
+the other set is read.
+
+Stages
+------
+
+The operands reach the blend at issue + 4, one cycle later than in release
+2.1, so ``PBUF_LATENCY`` is 4 and every unit that is aligned to it moves
+with it:
+
+* the blend's side band has four stages, and the weight input starts at
+  stage 2, two cycles ahead of the operands, so that the weights of the first
+  row are ready at t+4 and those of the second row at t+5,
+* the original queue's alignment ``DELAY`` equals ``PBUF_LATENCY``, so the
+  original word reaches the blend with its operands,
+* a set is released one cycle after the pop of its CU, that is after the B
+  read of its last word, and is free again in the cycle after that read.
+
+The stages from the issue of a candidate's last word are given in the
+following table.
+
+==========================================================  ======  ==============
+Stage                                                       Cycles  Ends at
+==========================================================  ======  ==============
+RAM read of operand A, word at the RAM's output             1       t+1
+Channel read register (A); RAM read of operand B            1       t+2
+A-hold register and read register (B)                       1       t+3
+Group select register                                       1       t+4
+Blend, first row and second row                             2       t+6
+Difference                                                  1       t+7
+Row transform                                               2       t+9
+Transpose write, block complete                             1       t+10
+Column transform of the last column pair                    5       t+15
+Absolute value and sum                                      2       t+17
+Block and CU accumulation, cost at the selector             1       t+18
+Selector update                                             1       t+19
+==========================================================  ======  ==============
+
+LATENCY
+-------
+
+The 22-cycle bound runs from a candidate's last prediction read to its cost
+at the selector. The last read of a candidate is the B read of its last word,
+in cycle t+1, so ``sgpm_latency_check`` takes its time stamp one cycle after
+the issue of the last word. When the two slots are equal, that cycle is the
+B cycle in which the A word stands for B. LATENCY reads 17 at 8 lanes, 18 with
+the selector update, within 22. The testbench checks 17 exactly. Because 17
+is odd, the mutant of the free-running stamp counter that steps by 0x81
+(which gives 129 x L mod 256, equal to L only for an even L) now changes the
+reading and is killed.
+
+Throughput
+----------
+
+At one word every two cycles a CU of 32x32 with eight candidates takes
+8 x 64 x 2 = 1,024 issue cycles, and the sustained workload of two full CTUs
+runs at about 13,700 cycles per CTU (1.0's 8-lane build measured 13,650),
+below the limit of 16,000. No stall can come between A and B, since both
+reads follow from one issue and nothing after the issue point stalls.
+
+Set ownership
+-------------
+
+The rule of section 4 holds: the predictor writes a set only after the read
+issue has released it, and the read issue starts a CU only after all its
+angles are written. With one RAM per set, that rule alone keeps a read and a
+write apart, and two assertions check it in every testbench run:
+
+* ``a_read_write`` in ``sgpm_ram_256x256`` fails any cycle in which a RAM
+  sees a read and a write,
+* ``a_ownership`` in ``sgpm_pbuf`` fails any write by the predictor to a set
+  that the read issue still holds (``set_held``: the running CU, the waiting
+  CU, or the pending B read of a popped CU).
+
+A release one word early cannot make a same-cycle collision, since the
+predictor's first write comes about six cycles after its start. The negative
+copy therefore releases a set at the first word of its last candidate, and
+the ownership assertion must catch it.
+
+Outline
+-------
+
+The outline follows 1.0's rule: die 1.4 times as wide as high, core 2.16 um
+inside, core height a multiple of eight rows, at a starting utilization of
+46% counted as standard cells plus macros over the core, measured on the
+scan-inserted netlist at the floorplan. With about 6,700 um2 of cells and
+6,148 um2 of macros::
+
+    core area = (6,700 + 6,148) / 0.46 = about 27,900 um2
+    core      = about 198 x 141 um
+    die       = about 202 x 146 um, about 29,400 um2
+
+That is about 36% less die than 1.0's 46,089 um2. The outline is fixed at the
+RTL freeze, after which the die area, width and height join the limits.
+
+Floorplan
+---------
+
+Each RAM stands at a side edge with its pins facing the core: the west one
+(set A) mirrored, the east one (set B) in R0. Its pins lie on one vertical
+edge in M4, with read data in the lower 37 um, write data from 39.7 to
+76.5 um, and address, enables and clock at the top. Each M7 band, a sixth of
+the die width, then lies over a RAM for 84 um of the core height. The rows
+above and below the RAMs remain under the bands, about 16% of the row area,
+and take low-density logic (the command unit and the register block). The
+channel between each RAM and the central column holds the read, A-hold and
+write data registers and the RAM's hold buffers. The regfiles stand at the
+north edge under the ``nbr_*`` pins, with the reference unit and predictor
+below them, the blend lanes and SATD engine in the central column, the
+command unit north-west, the register block south-west and the result queue
+south-centre. Two vertical places of the RAMs are compared at global
+placement and global routing before one is taken.
+
+The 256x256's pins are drawn like the regfile's, 24 nm wide at a 0.144 um
+pitch beside M4 power straps. The router enters them on M4 from outside the
+macro with a routing blockage of their own, as it does the regfile pins, and
+the first trial route must show no router marker on a RAM pin.
+
+The pins keep 1.0's edges, layers and order along each edge, at new
+positions. The north edge holds the 244 ``nbr_*`` and ``org_*`` pins between
+the bands.
+
+Power grid
+----------
+
+The grid keeps the layer plan of section 7. The outer RAMs lie under the
+bands and are fed sideways on M6. The drop is checked at the floorplan as in
+release 2.0, with the whole workload power of release 2.1 spread over the new
+rows and the stated macro power. The specification states 3 mW for a 64x256
+and 2 mW for a 128x64. A 256x256 has the same 256-bit port with bit lines
+four times as long, and here it serves an access every cycle, where at 16
+lanes two 64x256 of a set were read. It is counted as two 64x256, 6 mW. This
+figure is an estimate of this derivative, not a measurement, and the stated
+macro power is 16 mW (release 2.1: 28 mW).
+
+Clock tree and spares
+---------------------
+
+The clock tree is release 2.1's: root at ``clk`` on the south edge, the
+register gates with their branches at their tree level, clock buffers sized
+to their loads, the RAM clock pins at the top of each RAM on early taps for
+the 50 ps macro-input hold, and every register within 30 ps of its clock's
+mean. The spare islands keep release 1.4's cells and rule, no standard cell
+farther than 26 um from an island.
+
+REVISION 6
+----------
+
+REVISION 6 has bits 1 and 2 (CONFIG bits 9 and 10) on the TIEHI of their
+pairs and bits 0 and 3 on their TIELO. CONFIG reads 0x00000608, with
+``LANES`` 8 in bits 4:0.
