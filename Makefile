@@ -371,3 +371,4 @@ include eco/r15/r15.mk
 include compact/compact.mk
 include lowpower/activity.mk
 include lowpower/lowpower.mk
+include deep/deep.mk

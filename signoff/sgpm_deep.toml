@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# sgpm_deep.toml : sign-off of release 3.0, the deep-memory derivative
+# ----------------------------------------------------------------------------
+
+include = "signoff/sgpm_deep.limits.toml"
+design  = "build/deep/src/design.json"
+
+[vars]
+layout = "build/deep/layout/6_final"
+sdc    = "build/deep/src/constraints"
+
+[files]
+synth = "build/deep/synth/sgpm.v"
+def   = "$layout.def"
+gds   = "$layout.gds"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The kit's model of the 256-word RAM has the LEF's pins but ORs a write into
+# the stored word, and the regfile's model does not match its pins.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["deep/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# No exclusions. The spare islands hold kit cells only and give no coverage
+# points, and the four REVISION bits take both arms of their tie select.
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# Release 1.1's constraints at 1.0 ns, with the 256-word RAM derated as the
+# other macros; they bound rst_n in shift as well
+[[mode]]
+name = "func"
+sdc  = ["$sdc/sgpm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["$sdc/sgpm_shift.sdc"]
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The workload at its default period of 1.0 ns
+[power]
+workload = "test=workload"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+# No wait states and no error responses are ever given
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register block answers every transfer in one cycle with OKAY"
+
+# Every writable register bit lies in byte lane 0 at offsets 0x004 and 0x00C
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only write data bits 4:0 are stored, so the access size and the upper lanes select nothing; htrans bit 0 only tells SEQ from NONSEQ"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]"]
+reason = "bits 43:40 are ignored fields in both the header and the candidate beat"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous core reset pin, synchronised by two flops and applied synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ctrl_enable", "u_regs.snap_req", "u_status_xfer.snap_ack", "u_status_xfer.status_level"]
+reason = "ENABLE and the snapshot request into clk; the acknowledge and the status levels into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_xfer.snap_count", "u_status_xfer.snap_latency", "u_status_xfer.snap_error"]
+reason = "snapshot registers held stable while the synchronised acknowledge enables their capture in hclk"
+
+# ============================================================================
+# Port budgets in shift and on the scan ports
+# ============================================================================
+
+# The functional budgets are kept in shift, where every port is still timed
+[[timing.port]]
+name      = "org_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "nbr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name      = "hresetn"
+modes     = ["shift"]
+input_ns  = [0.0, 1.000]
+
+# Scan ports: the tester's budget is half a functional period
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.500]
+output_ns = [0.0, 0.500]
