@@ -141,4 +141,25 @@ deep-trial: deep-src
 	$(MAKE) --no-print-directory $(DEEP_MAKE_VARS) LAYOUT_DIR=$(DEEP_TRIAL) FLOORPLAN_ARRANGEMENT=$(DEEP_ARRANGEMENT) \
 	  $(DEEP_TRIAL_GOALS)
 
+# The constraints on the placed database before any routing, the spare and
+# tie checks on the synthesized netlist, and the island map of the placed
+# layout with its self-test
+ci-deep-early: deep-src
+	$(DEEP_MAKE) $(DEEP_LAYOUT)/3_4_place_dp.odb
+	$(SIGNOFF) run $(DEEP_CONFIG) --early $(DEEP_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_deep_early
+	@mkdir -p $(DEEP_CHECKS)/own
+	$(PYTHON) r14/spare_check.py count --netlist $(DEEP_SYNTH)/sgpm.v --report $(DEEP_CHECKS)/own/spare_count_synth.rpt
+	$(PYTHON) r14/spare_check.py ties --revision 6 --netlist $(DEEP_SYNTH)/sgpm.v --report $(DEEP_CHECKS)/own/tie_query_synth.rpt
+	$(PYTHON) r14/island_map.py --def $(DEEP_LAYOUT)/3_4_place_dp.def --lef $(TECH_LEF) $(SC_LEFS) $(DEEP_MACRO_LEFS) \
+	  --settings $(DEEP_SRC)/flow/settings.tcl --chains $(DEEP_REPORTS)/scan_chains.rpt \
+	  --report $(DEEP_CHECKS)/own/island_map_placed.rpt --rst $(DEEP_CHECKS)/own/islands_placed.rst
+	@tail -4 $(DEEP_CHECKS)/own/island_map_placed.rpt
+	$(PYTHON) r14/island_map.py --def $(DEEP_LAYOUT)/3_4_place_dp.def --lef $(TECH_LEF) $(SC_LEFS) $(DEEP_MACRO_LEFS) \
+	  --settings $(DEEP_SRC)/flow/settings.tcl --selftest
+
 endif
+
+include deep/checks.mk
+include deep/weight.mk
+include deep/sources.mk
+include deep/unit.mk

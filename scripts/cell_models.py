@@ -12,6 +12,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 ICG_MODELS = ROOT / "tb" / "scan" / "icg_cells.sv"
 MACRO_MODELS = [ROOT / "models" / "fakeram7_64x256.sv", ROOT / "models" / "fakeregfile_128x64.sv"]
+# A release with other macros adds their models, given from the project's root
+MACRO_MODELS += [ROOT / path for path in os.environ.get("EXTRA_MACRO_MODELS", "").split()]
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 
