@@ -994,3 +994,147 @@ Weaknesses
 * The gate activity check compares open shares on the RTL, not on the
   netlist, and a gate that drops a needed load shows only as a bench failure.
 * The unit test's model takes LATENCY to follow a cost by two edges exactly.
+
+Release 3.0 bench
+=================
+
+Release 3.0 is release 2.1 with the prediction buffer in two 256-word RAMs,
+``LANES`` 8 and REVISION 6 (CONFIG 0x00000608, bits 9 and 10 on their
+TIEHI). Its testbench is a patch (``deep/bench.patch``) applied after
+``lowpower/bench.patch`` in the copy that ``make deep-src`` builds under
+``build/deep/src``. The patch changes REVISION from 5 to 6 and the default
+``LANES`` from 16 to 8, and nothing else. CONFIG_VALUE and the expected
+LATENCY (17 at 8 lanes, checked exactly) follow from them. No run, seed,
+plusarg, time limit or check of the locked testbench or of the earlier
+patches is removed or loosened, and the runs still read their case files
+from ``build/r15/src``.
+
+Assertions
+----------
+
+The buffer's new assertions run in every testbench run:
+
+* ``a_read_write`` in ``sgpm_ram_256x256`` fails any cycle in which a RAM
+  sees a read and a write,
+* ``a_ownership`` in ``sgpm_pbuf`` fails any write by the predictor to a set
+  that the read issue still holds (running CU, waiting CU, or the B read
+  still pending after the pop),
+* ``a_read_pace`` in ``sgpm_pbuf`` fails an A read in the cycle of a B read,
+  which the pace of one word every two cycles rules out.
+
+The existing checks of ``sgpm_latency_check`` (bound, orphan cost, room) and
+``sgpm_blend`` (words two cycles apart) keep running with the new stage
+counts.
+
+Sign-off figures
+----------------
+
+``signoff run signoff/sgpm_deep.toml --only design,bench,coverage,mutants
+-j 4`` on the patched RTL gave the figures in the following table.
+
+================================  ==============  =====================================================
+Check                             Limit           Result
+================================  ==============  =====================================================
+Design                            every item      14 of 14 items pass
+Testbench, RTL                    every run       11 of 11 runs pass, 20 s of the 40 s allowed
+Cycles per CTU                    16,000          13,658 (``+test=workload``)
+LATENCY                           22              17 in every run
+Line coverage                     90%             99.3% (1,064 of 1,071 lines)
+Branch coverage                   90%             96.6% (477 of 494 branches)
+Mutants caught, all modules       85%             93.3% (28 of 30)
+Mutants caught, control logic     70%             75% (15 of 20)
+================================  ==============  =====================================================
+
+The time-stamp mutant of ``sgpm_latency_check`` (mutant 16, bit 7 of
+``now`` inverted before the increment, a step of 0x81) is caught by
+``+test=misaligned``, since LATENCY is now odd. It survived every earlier
+release. The survivors and what covers each are given in the following
+table.
+
+======  =======  ===============================================  ==================================================
+Mutant  Draw     Change                                           Cover
+======  =======  ===============================================  ==================================================
+1       all      ``u_weight.base_row1`` bit 2 inverted            equivalent: every column step of the 64 splits is
+                                                                  a multiple of 8, and the weight reads level bits
+                                                                  5:3 and up; ``make deep-weight-unit-selftest``
+                                                                  runs all 10,752 rows with it and sees no mismatch
+25      all      ``u_pred.order_next`` bit 5 stuck at 1           release 1.0's second survivor, which changes no
+                                                                  output (section "Known weaknesses")
+90      control  ``core_rst`` stuck at 1 in ``u_total_gate``'s   the gate held open, equivalent at the ports
+                 enable
+93      control  ``measured_valid`` stuck at 1 in                 the gate held open, equivalent at the ports
+                 ``u_max_gate``'s enable
+98      control  ``job_push`` stuck at 0 in the handover wait     equivalent at 8 lanes: the pop is a fire, and the
+                 after a pop                                      pace holds the issue in the next cycle whether or
+                                                                  not the wait is set
+104     control  the maximum's condition stuck at 1               ``make deep-latency-unit-max`` fails in 6 of 6
+                                                                  seeds
+108     control  ``u_weight.base_valid`` reset value inverted     equivalent: the weights it loads after a reset are
+                                                                  loaded again before the first operands arrive
+======  =======  ===============================================  ==================================================
+
+Of the 17 branches left uncovered, seven are release 1.0's in
+``sgpm_gpm_weight`` and one in ``sgpm_pred``, and nine are hold arms behind
+the gates of release 2.1, as in 2.1.
+
+Unit tests
+----------
+
+* ``make deep-latency-unit`` (``deep/latency_check_tb.sv``) drives
+  ``sgpm_latency_check`` alone with candidates of every latency from 1 to 22
+  and core resets at random, with the reference taking the stamp one cycle
+  after the issue of the last word. It passes 6 of 6 seeds on the 3.0
+  module. ``make deep-latency-unit-lowpower`` fails all 6 on release 2.1's
+  module, whose stamp at the issue reads every latency one cycle long;
+  ``make deep-latency-unit-mutant`` fails all 6 on the time stepped by 0x81
+  (for example ``latency_max 149, model 21``), and
+  ``make deep-latency-unit-max`` all 6 on mutant 104.
+* ``make deep-weight-unit`` (``deep/weight_tb.sv``, expected weights from
+  the model by ``deep/weight_table.py``) runs ``sgpm_gpm_weight`` at 8 lanes
+  through every split, size and word, 10,752 rows of eight weights, and
+  passes. Its self-test plants mutant 1, which passes the whole table, and
+  ``base_row0`` bit 3 inverted, which fails 2,054 rows.
+* ``make deep-macro-pins`` (``deep/macro_pins.py``) compares the ports of
+  the kit's Verilog of the 256x256 and of the project's model with the LEF's
+  signal pins (6 pins, 523 bits, equal) and reports that the kit's write
+  merges the new word into the old one. Its self-test fails each of 10 bad
+  inputs, among them a LEF without ``we_in`` and an empty model.
+
+Negative runs
+-------------
+
+``make deep-bench-negative`` (``deep/bench_negative.sh``) runs the 3.0
+testbench on the 3.0 design (11 of 11 runs pass) and on three designs that
+must fail:
+
+* release 2.1's design: every run fails first on CONFIG (``CONFIG reads
+  00000510 in the first cycle after hresetn, expected 00000608``). The only
+  other failures are LATENCY reading 16 where 17 is expected, since that
+  design runs 16 lanes,
+* a copy with ``PBUF_LATENCY`` left at 3 (review item K1): the workload fails
+  on its results (``CU 0 result e002004580Xxxxxx, expected
+  e00e006010800626``),
+* a copy whose issue releases a set at the first word of its last candidate
+  (review item K3): the workload fails on ``sgpm_pbuf: write to set 0, which
+  the read issue still holds``, followed by the same-cycle assertion. The
+  copy changes the release and the register that names the released set,
+  two lines of ``sgpm_issue``. With the release alone changed, the register
+  names the previous CU's set, and the copy fails only on throughput.
+
+Each copy is checked to differ from the 3.0 RTL in exactly its lines. The
+self-test swaps the unchanged design into each negative slot, which must be
+reported as a miss, and a missing input stops the script.
+``make deep-cases`` regenerates the case files from the 3.0 model and
+compares them with the committed patch, and runs the model's tests in the
+copy (93 pass, among them CONFIG 0x00000608).
+
+Weaknesses
+----------
+
+* The kit's Verilog of the 256x256 also reads during a write and drives X
+  on its output when not enabled. The project's model does neither, and the
+  design takes the RAM's word only in the cycle after a read, which no
+  check holds it to.
+* The gate activity check of release 2.1 is not run on 3.0, so a new gate
+  (``u_pbuf`` read, hold and B-address gates) held open would show only in
+  power.
