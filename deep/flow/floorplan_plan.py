@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# floorplan_plan.py : outline, macro slots and pins of the deep derivative
+# ----------------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import json
+import math
+import re
+import sys
+
+from layout_lib import port_bits, read_lef_sizes, read_netlist, read_settings, tcl_list
+
+
+def snap(value, grid, mode="nearest"):
+    steps = value / grid
+    if mode == "down":
+        steps = math.floor(steps + 1e-9)
+    elif mode == "up":
+        steps = math.ceil(steps - 1e-9)
+    else:
+        steps = round(steps)
+    return round(steps * grid, 4)
+
+
+# ============================================================================
+# Cell area after the scan swap
+# ============================================================================
+
+def swapped_master(master, swap):
+    for plain, scan in swap.items():
+        if master.startswith(plain + "_"):
+            return scan + master[len(plain):]
+    return master
+
+
+def netlist_area(instances, sizes, settings):
+    swap = dict(zip(*[iter(tcl_list(settings["flop_swap"]))] * 2))
+    macro_masters = {settings["ram_master"], settings["rf_master"]}
+    cell_area = 0.0
+    macro_area = 0.0
+    macros = {}
+    missing = set()
+    for name, master in instances.items():
+        master = swapped_master(master, swap)
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height, _ = sizes[master]
+        if master in macro_masters:
+            macro_area += width * height
+            macros.setdefault(master, []).append(name)
+        else:
+            cell_area += width * height
+    if missing:
+        sys.exit(f"floorplan_plan: no LEF size for {', '.join(sorted(missing))}")
+    return cell_area, macro_area, macros
+
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+def outline(area, settings):
+    margin = float(settings["core_margin"])
+    aspect = float(settings["die_aspect"])
+    grid_x = float(settings["outline_grid_x"])
+    grid_y = float(settings["outline_grid_y"])
+    # (aspect * h - 2m) (h - 2m) = area, solved for the die height h
+    a = aspect
+    b = -2 * margin * (aspect + 1)
+    c = 4 * margin * margin - area
+    die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+
+    # The rows fix the height; the width follows the aspect, and of the two
+    # heights next to the exact one the closer area wins.
+    best = None
+    for mode in ("down", "up"):
+        core_height = snap(die_height - 2 * margin, grid_y, mode)
+        core_width = snap(aspect * (core_height + 2 * margin) - 2 * margin, grid_x)
+        error = abs(core_width * core_height - area)
+        if best is None or error < best[0]:
+            best = (error, core_width, core_height)
+    return margin, best[1], best[2]
+
+
+# ============================================================================
+# Macro slots
+# ============================================================================
+
+def macro_slots(sizes, settings, margin, core_width, core_height):
+    """Slots of the two RAMs and the two regfiles. Set A's RAM stands flush
+    with the core's west edge, mirrored so that its pins face east, and set
+    B's flush with the east edge in R0; the arrangement gives their height.
+    The regfiles stand at the north edge clear of set A's channel."""
+    ram_width, ram_height, _ = sizes[settings["ram_master"]]
+    rf_width, rf_height, _ = sizes[settings["rf_master"]]
+    track_y = float(settings["macro_track_y"])
+    grid_y = float(settings["macro_grid_y"])
+    channel = float(settings["ram_channel"])
+    rf_gap = float(settings["rf_gap"])
+    arrangement = settings["floorplan_arrangement"]
+    x0, y0 = margin, margin
+    x1, y1 = margin + core_width, margin + core_height
+
+    if arrangement == "centred":
+        # As many rows above as below, on the macro grid
+        bottom = y0 + snap((core_height - ram_height) / 2, grid_y, "down")
+    elif arrangement == "low":
+        # Flush with the south edge, the read pins in the RAM's lower 37 um
+        # toward the SATD engine
+        bottom = y0
+    else:
+        sys.exit(f"floorplan_plan: unknown arrangement {arrangement}")
+    bottom = round(bottom, 4)
+    top = round(bottom + ram_height, 4)
+
+    slots = [
+        {"x": round(x0, 4), "y": bottom, "orient": "MY", "width": ram_width, "height": ram_height},
+        {"x": round(x1 - ram_width, 4), "y": bottom, "orient": "R0", "width": ram_width, "height": ram_height},
+    ]
+    central_x1 = slots[0]["x"] + ram_width
+    central_x2 = slots[1]["x"]
+
+    # Regfiles east of set A's channel, on the 0.108 um grid of 1.0's places,
+    # the gap between them wide enough for tapped rows
+    rf_y = round(snap(y1 - rf_height, track_y, "down"), 4)
+    grid_x = float(settings["rf_grid_x"])
+    left = snap(central_x1 + channel, grid_x, "up")
+    rf_slots = []
+    for index in range(2):
+        rf_slots.append({"x": round(snap(left + index * (rf_width + rf_gap), grid_x, "down"), 4), "y": rf_y,
+                         "orient": settings["rf_orient"], "width": rf_width, "height": rf_height})
+    marks = {"central_west": central_x1, "central_east": central_x2,
+             "rf_west": rf_slots[0]["x"], "rf_east": rf_slots[1]["x"] + rf_width}
+    return slots, rf_slots, bottom, top, marks
+
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+def pin_places(bits, settings, die_width, die_height, margin, ram_bottom, ram_top, macro_marks):
+    band = die_width * float(settings["band_fraction"])
+    gap = float(settings["pin_edge_gap"])
+    span = float(settings["centre_span"]) * die_width / 2
+    centre_low = die_width / 2 - span
+    marks = {
+        "band_west": band + gap,
+        "band_east": die_width - band - gap,
+        "middle": die_width / 2,
+        "centre_low": centre_low,
+        "centre_high": die_width / 2 + span,
+        "west_part": centre_low - gap,
+        "bottom": margin + gap,
+        "top": die_height - margin - gap,
+        "ram_bottom": ram_bottom - gap,
+        "ram_top": ram_top + gap,
+        "central_west": macro_marks["central_west"],
+        "central_east": macro_marks["central_east"],
+        "rf_west": macro_marks["rf_west"],
+        "rf_east": macro_marks["rf_east"],
+    }
+    rules = [tcl_list(rule) for rule in tcl_list(settings["pin_rules"])]
+    tracks = tcl_list(settings["pin_tracks"])
+    track = {tracks[i]: (float(tracks[i + 1]), float(tracks[i + 2])) for i in range(0, len(tracks), 3)}
+    length = float(settings["pin_length"])
+
+    ranges = {}
+    for name, _ in bits:
+        base = re.sub(r"\[\d+\]$", "", name)
+        for pattern, side, start, end in rules:
+            if fnmatch.fnmatchcase(base, pattern):
+                key = (side, start, end)
+                ranges.setdefault(key, {"buses": [], "singles": []})
+                kind = "singles" if "*" not in pattern else "buses"
+                ranges[key][kind].append(name)
+                break
+        else:
+            sys.exit(f"floorplan_plan: no pin rule for port {name}")
+
+    places = []
+    for (side, start, end), members in ranges.items():
+        low, high = sorted((marks[start], marks[end]))
+        if side in ("north", "south") and start == "middle":
+            low += gap / 2
+        if side in ("north", "south") and end == "middle":
+            high -= gap / 2
+        buses = members["buses"]
+        # Single pins such as clk go to the middle of their range
+        ordered = buses[:len(buses) // 2] + members["singles"] + buses[len(buses) // 2:]
+        layer = settings["pin_layer_v"] if side in ("north", "south") else settings["pin_layer_h"]
+        offset, pitch = track[layer]
+        count = len(ordered)
+        step = (high - low) / count
+        if step < pitch:
+            sys.exit(f"floorplan_plan: {count} pins do not fit on the {side} edge between {low:.1f} and {high:.1f}")
+        previous = None
+        for index, name in enumerate(ordered):
+            position = low + (index + 0.5) * step
+            position = offset + round((position - offset) / pitch) * pitch
+            if previous is not None and position <= previous:
+                position = previous + pitch
+            previous = position
+            if side == "north":
+                places.append((name, layer, position, die_height - length / 2, 0.024, length))
+            elif side == "south":
+                places.append((name, layer, position, length / 2, 0.024, length))
+            elif side == "west":
+                places.append((name, layer, length / 2, position, length, 0.024))
+            else:
+                places.append((name, layer, die_width - length / 2, position, length, 0.024))
+    return places
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Plan the floorplan of sgpm from its netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True, help="plan for the floorplan stage")
+    parser.add_argument("--json", required=True, help="figures of the plan")
+    args = parser.parse_args()
+
+    settings = read_settings()
+    sizes = read_lef_sizes(args.lef)
+    ports, instances = read_netlist(args.netlist, settings["top_module"])
+    cell_area, macro_area, macros = netlist_area(instances, sizes, settings)
+    for master, count in ((settings["ram_master"], 2), (settings["rf_master"], 2)):
+        if len(macros.get(master, [])) != count:
+            sys.exit(f"floorplan_plan: expected {count} instances of {master}, found {len(macros.get(master, []))}")
+
+    target = float(settings["util_target"])
+    margin, core_width, core_height = outline((cell_area + macro_area) / target, settings)
+    die_width = core_width + 2 * margin
+    die_height = core_height + 2 * margin
+    utilisation = (cell_area + macro_area) / (core_width * core_height)
+
+    slots, rf_slots, ram_bottom, ram_top, macro_marks = macro_slots(sizes, settings, margin, core_width, core_height)
+    places = pin_places(port_bits(ports), settings, die_width, die_height, margin, ram_bottom, ram_top,
+                         macro_marks)
+    band = die_width * float(settings["band_fraction"])
+
+    with open(args.tcl, "w") as out:
+        out.write("# floorplan plan, written by floorplan_plan.py\n")
+        out.write(f"set plan_die  {{0 0 {die_width:.4f} {die_height:.4f}}}\n")
+        out.write(f"set plan_core {{{margin:.4f} {margin:.4f} {margin + core_width:.4f} {margin + core_height:.4f}}}\n")
+        out.write(f"set plan_bands {{{{0 0 {band:.4f} {die_height:.4f}}} {{{die_width - band:.4f} 0 {die_width:.4f} {die_height:.4f}}}}}\n")
+        out.write("set plan_ram_slots {\n")
+        for slot in slots:
+            out.write(f"  {{{slot['x']:.4f} {slot['y']:.4f} {slot['orient']}}}\n")
+        out.write("}\nset plan_rf_slots {\n")
+        for slot in rf_slots:
+            out.write(f"  {{{slot['x']:.4f} {slot['y']:.4f} {slot['orient']}}}\n")
+        out.write("}\n")
+        out.write(f"set plan_arrangement {settings['floorplan_arrangement']}\n")
+        out.write("set plan_pins {\n")
+        for name, layer, x, y, width, height in places:
+            out.write(f"  {{{name} {layer} {x:.4f} {y:.4f} {width} {height}}}\n")
+        out.write("}\n")
+
+    figures = {
+        "cell_area_um2": round(cell_area, 2),
+        "macro_area_um2": round(macro_area, 2),
+        "core_width_um": core_width,
+        "core_height_um": core_height,
+        "die_width_um": round(die_width, 4),
+        "die_height_um": round(die_height, 4),
+        "die_aspect": round(die_width / die_height, 4),
+        "utilisation": round(utilisation, 4),
+        "ram_bottom_um": ram_bottom,
+        "ram_top_um": ram_top,
+        "band_width_um": round(band, 4),
+        "ram_slots": slots,
+        "rf_slots": rf_slots,
+        "instances": len(instances),
+        "arrangement": settings["floorplan_arrangement"],
+        "marks": macro_marks,
+    }
+    with open(args.json, "w") as out:
+        json.dump(figures, out, indent=2)
+    print(f"floorplan_plan: cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, "
+          f"core {core_width} x {core_height} um, die {die_width:.3f} x {die_height:.3f} um, "
+          f"utilisation {100 * utilisation:.2f}%, arrangement {settings['floorplan_arrangement']}")
+
+
+if __name__ == "__main__":
+    main()
