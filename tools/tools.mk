@@ -41,9 +41,11 @@ LANES       ?= 16
 SYNTH_DIR    = build/synth
 SYNTH_SDC    = constraints/sgpm_func.sdc
 SYNTH_KEEP  ?=
+# Files that the keep file sources, so that their edits redo synthesis
+SYNTH_KEEP_SOURCES ?=
 SYNTH_MACROS ?=
 RTL_FILES    = rtl/sgpm_pkg.sv $(filter-out rtl/sgpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) $(SYNTH_KEEP)
+SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) $(SYNTH_KEEP) $(SYNTH_KEEP_SOURCES)
 
 .PHONY: synth equiv sta tools-force compare-netlists
 
