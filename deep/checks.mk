@@ -39,12 +39,13 @@ DEEP_FLOORPLAN = $(PYTHON) deep/check_floorplan.py --placed $(DEEP_PLACED) --swa
   --reference $(DEEP_REFERENCE) --settings $(DEEP_SRC)/flow/settings.tcl --limits signoff/sgpm_deep.limits.toml \
   --lef $(TECH_LEF) $(SC_LEFS) $(DEEP_MACRO_LEFS)
 
-deep-check-floorplan: deep-src compact-layout
+deep-check-floorplan: deep-src
 	@test -f $(DEEP_PLACED) || { echo "deep: FAIL, no placed layout in $(DEEP_LAYOUT)"; exit 1; }
+	@test -f $(DEEP_REFERENCE) || { echo "deep: FAIL, no final layout of release 2.1 in $(DEEP_REFERENCE)"; exit 1; }
 	@mkdir -p $(DEEP_REPORTS)
 	$(DEEP_FLOORPLAN) --report $(DEEP_REPORTS)/check_floorplan.rpt
 
-deep-check-floorplan-selftest: deep-src compact-layout
+deep-check-floorplan-selftest: deep-src
 	$(DEEP_FLOORPLAN) --selftest
 
 # ============================================================================

@@ -93,7 +93,7 @@ $(DEEP_RTL) $(DEEP_SRC)/design.json: $(DEEP_SRC)/patched.sha256
 # the derivative's flow from the copy with its macros' views
 DEEP_MAKE_VARS = R14_SUBMAKE=1 R15_SUBMAKE=1 COMPACT_SUBMAKE=1 LOWPOWER_SUBMAKE=1 DEEP_SUBMAKE=1 ECO_SUBMAKE=1 \
   GRADE_SUBMAKE=1 R13_SUBMAKE=1 LANES=$(DEEP_LANES) SYNTH_MACROS="$(DEEP_MACROS)" SYNTH_DIR=$(DEEP_SYNTH) \
-  RTL_FILES="$(DEEP_RTL)" SYNTH_SDC=$(DEEP_SRC)/constraints/sgpm_func.sdc SYNTH_KEEP=$(R14_KEEP) \
+  RTL_FILES="$(DEEP_RTL)" SYNTH_SDC=$(DEEP_SRC)/constraints/sgpm_func.sdc SYNTH_KEEP=tools/synth_keep_deep.tcl SYNTH_KEEP_SOURCES=$(R14_KEEP) \
   FLOW_DIR=$(DEEP_SRC)/flow LAYOUT_NETLIST=$(DEEP_SYNTH)/sgpm.v \
   LAYOUT_SDC=$(DEEP_SRC)/constraints/sgpm_func.sdc REPAIR_SDC=$(DEEP_SRC)/flow/layout.sdc \
   MACRO_LEFS="$(DEEP_MACRO_LEFS)" LAYOUT_LIBS="$(DEEP_LIBS)" LAYOUT_LIBS_FAST="$(DEEP_LIBS_FAST)" \
