@@ -18,13 +18,26 @@ DEEP_OWN = $(DEEP_CHECKS)/own
 DEEP_CHECK_MAKE = EXTRA_MACRO_MODELS="$(DEEP_MODELS)" $(DEEP_MAKE) -o $(DEEP_LAYOUT)/6_final.odb \
   CHECK_DB=$(DEEP_LAYOUT)/6_final.odb SCAN_REPORT=$(DEEP_REPORTS)/scan_chains.rpt
 
+# The final database is taken as built, so the netlist written from it is
+# dropped whenever the database's content differs from the one it came from
+DEEP_CHECK_NETLIST = $(DEEP_CHECKS)/netlist/6_final.v
+define deep_check_netlist
+	@mkdir -p $(DEEP_CHECKS)/netlist
+	@sha256sum $(DEEP_LAYOUT)/6_final.odb > $(DEEP_CHECK_NETLIST).odb.new
+	@cmp -s $(DEEP_CHECK_NETLIST).odb.new $(DEEP_CHECK_NETLIST).odb || rm -f $(DEEP_CHECK_NETLIST)
+	@mv -f $(DEEP_CHECK_NETLIST).odb.new $(DEEP_CHECK_NETLIST).odb
+endef
+
 deep-scan-sim: deep-src
+	$(deep_check_netlist)
 	$(DEEP_CHECK_MAKE) scan-sim
 
 deep-xcheck: deep-src
+	$(deep_check_netlist)
 	$(DEEP_CHECK_MAKE) xcheck
 
 deep-vt-share: deep-src
+	$(deep_check_netlist)
 	$(DEEP_CHECK_MAKE) vt-share
 
 # ============================================================================
@@ -175,6 +188,7 @@ deep-own-selftest: deep-check-floorplan-selftest deep-clock-registers-selftest
 # ============================================================================
 
 deep-checks: deep-check-floorplan deep-own-checks
+	$(deep_check_netlist)
 	$(DEEP_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(DEEP_REPORTS)/clock_6_final.$$corner.rpt; done
 
@@ -186,5 +200,19 @@ deep-signoff: compact-layout r15-src deep deep-checks
 update-deep-views: deep
 	@mkdir -p views/deep
 	cp $(addprefix $(DEEP_DIR)/views/,$(COMMITTED_VIEWS)) views/deep/
+
+endif
+
+ifndef DEEP_SUBMAKE
+
+# The whole die with the macros, the M7 bands and the islands marked
+.PHONY: deep-picture
+
+deep-picture: deep-layout
+	PICTURE_DEF=$(DEEP_LAYOUT)/6_final.def PICTURE_PNG=$(DEEP_LAYOUT)/picture.png MACRO_LEFS="$(DEEP_MACRO_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit r14/island_picture.tcl \
+	  > $(DEEP_LOGS)/island_picture.log 2>&1 || { tail -20 $(DEEP_LOGS)/island_picture.log; exit 1; }
+	$(PYTHON_EXE) r14/island_picture.py --def $(DEEP_LAYOUT)/6_final.def --png $(DEEP_LAYOUT)/picture.png \
+	  --out doc/layout_deep.png
 
 endif

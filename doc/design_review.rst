@@ -656,6 +656,90 @@ recovery of release 2.1").
        cases stay, and ``make signoff`` rebuilds its layout.
      - CI time in a clean clone (README, section "Release 2.1").
 
+Review of release 3.0
+=====================
+
+The plan of release 3.0 (SGPM Search Engine Specification, section "Release
+3.0: a derivative with deep memories") and its limits file were read against
+the RTL of the prediction buffer, blend, original queue and latency check,
+the 8-lane records, the layout settings and the kit's macro abstracts. The
+findings are given in the following table, each with the run or test that
+covers it (run records "Floorplan of release 3.0" and "First full pass of
+release 3.0").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With A read at t, B at t+1 and A held a cycle, the operands reach the
+       group select at issue + 4. The blend sampling at ``PBUF_LATENCY`` 3
+       would take each word with the previous word's operands, and raising
+       ``PBUF_LATENCY`` alone would give the second row the weights of the
+       next word.
+     - serious
+     - ``PBUF_LATENCY`` 4, the weight input at side stage 2, the original
+       queue's ``DELAY`` equal to ``PBUF_LATENCY``, and the set released one
+       cycle after the pop. The specification's stage table and the
+       interface's result timing follow.
+     - The 3.0 bench at 8 lanes, every result compared with the model
+       (11 of 11 runs). ``make deep-bench-negative``: the copy with
+       ``PBUF_LATENCY`` left at 3 fails the workload on its results
+       (``CU 0 result e002004580Xxxxxx, expected e00e006010800626``).
+   * - K2
+     - A LATENCY of 18 would not kill the time-stamp mutant, since its step
+       of 0x81 gives 129 x L mod 256, equal to L for every even L. The bound
+       also runs from the last read, which is the B read.
+     - minor
+     - The stamp is taken one cycle after the issue of the last word, at
+       the B read, so LATENCY reads 17. The interface restates the
+       definition.
+     - Sign-off mutants: mutant 16 (bit 7 of ``now`` inverted before the
+       increment) is caught by ``+test=misaligned``. ``make
+       deep-latency-unit`` passes 6 of 6 seeds on 3.0's module and fails 6
+       of 6 on 2.1's and on the 0x81 step.
+   * - K3
+     - A release one word early cannot make a same-cycle read and write, so
+       a same-cycle assertion alone would pass that negative copy.
+     - minor
+     - ``a_ownership`` in ``sgpm_pbuf`` fails a write to a set that the read
+       issue still holds, beside ``a_read_write`` in the wrapper. The
+       negative copy releases the set at the first word of its last
+       candidate.
+     - Both assertions in every bench run. The negative copy fails on
+       ``sgpm_pbuf: write to set 0, which the read issue still holds``.
+   * - K4
+     - The 256x256's pins are drawn like the regfile's, which gave 369
+       router markers at the via enclosure in 1.0's first route, and the
+       flow's pin treatment named the regfile master only.
+     - minor
+     - The RAM pins are entered on M4 from outside with a blockage of their
+       own, like the regfiles' (``deep/flow.patch``, global routing).
+     - 0 router markers on RAM pins in the detailed route of a trial and of
+       the first full pass (``make deep-pin-markers``), 0 routing
+       violations in all.
+   * - K5
+     - The RAM is 84 um of a 142.56 um core height, so rows above and below
+       it still lie under the bands.
+     - minor
+     - The share is stated (16.37% of the row area) and the command unit
+       and register block are fenced into those rows at a 40% density cap
+       during global placement.
+     - Routing use over the band rows at global route 5.7% (centred) and
+       5.2% (low) against 28.2% and 28.4% elsewhere, no overflow in either
+       arrangement.
+   * - K6
+     - A third synthesis and an 8-lane bench would add to CI's 19 min 4 s.
+     - minor
+     - 3.0's sources and flow through placement replace 2.1's flow through
+       placement in CI. CI time is measured in a clean clone.
+     - CI time in a clean clone (README, section "Release 3.0").
+
 Figures rechecked
 =================
 

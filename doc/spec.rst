@@ -1617,15 +1617,20 @@ Outline
 The outline follows 1.0's rule: die 1.4 times as wide as high, core 2.16 um
 inside, core height a multiple of eight rows, at a starting utilization of
 46% counted as standard cells plus macros over the core, measured on the
-scan-inserted netlist at the floorplan. With about 6,700 um2 of cells and
-6,148 um2 of macros::
+scan-inserted netlist at the floorplan. The plan expected about 6,700 um2 of
+cells. The scan-inserted netlist holds 6,920.0 um2 of cells at the floorplan
+and the four macros 6,147.8 um2 (``deep/flow/floorplan_plan.py``, report
+``floorplan_plan.json`` of ``make deep``)::
 
-    core area = (6,700 + 6,148) / 0.46 = about 27,900 um2
-    core      = about 198 x 141 um
-    die       = about 202 x 146 um, about 29,400 um2
+    core area = (6,920.0 + 6,147.8) / 0.46 = 28,408 um2
+    core      = 201.312 x 142.56 um (width 466 x 0.432 um, height
+                66 x 2.16 um), 28,699.0 um2
+    die       = 205.632 x 146.880 um, 30,203.2 um2
+    starting utilization = 13,067.8 / 28,699.0 = 45.53%
 
-That is about 36% less die than 1.0's 46,089 um2. The outline is fixed at the
-RTL freeze, after which the die area, width and height join the limits.
+That is 34% less die than 1.0's 46,089 um2. The outline is fixed at the RTL
+freeze (section "RTL freeze of release 3.0"), after which the die area,
+width and height join the limits.
 
 Floorplan
 ---------

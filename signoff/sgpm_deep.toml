@@ -154,3 +154,62 @@ input_ns  = [0.0, 1.000]
 name      = "scan_*"
 input_ns  = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# ============================================================================
+# Committed views
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/deep/sgpm.lef"
+built     = "build/deep/views/sgpm.lef"
+
+[[rebuilt]]
+committed = "views/deep/sgpm.slow.lib"
+built     = "build/deep/views/sgpm.slow.lib"
+
+[[rebuilt]]
+committed = "views/deep/sgpm.fast.lib"
+built     = "build/deep/views/sgpm.fast.lib"
+
+# ============================================================================
+# Faults of the project's own checks
+# ============================================================================
+
+# The layout is not run again: each check works on the derivative's layout.
+[[fault]]
+name    = "floorplan_hclk_pin"
+patch   = "tests/faults/eco_r13_hclk_moved.patch"
+build   = "python3 tests/faults/eco_r13_hclk_moved.py build/deep/layout/3_4_place_dp.def"
+command = "make deep-check-floorplan"
+says    = "FAIL  pin_sides"
+needs   = ["build/deep/layout/3_4_place_dp.def", "build/deep/layout/3_1_scan_swap.def", "build/compact/layout/6_final.def"]
+
+[[fault]]
+name    = "scan_inputs_swapped"
+patch   = "tests/faults/scan_inputs_swapped.patch"
+command = "make deep-scan-sim"
+says    = "lie on no chain"
+needs   = ["build/deep/layout/6_final.odb", "build/deep/layout/reports/scan_chains.rpt"]
+
+[[fault]]
+name    = "reset_dropped"
+patch   = "tests/faults/res_valid_no_reset.patch"
+command = "make deep-xcheck"
+says    = "rtl: FAIL"
+needs   = ["build/deep/layout/6_final.odb", "build/deep/checks/netlist/6_final.v"]
+
+[[fault]]
+name    = "slvt_heavy"
+patch   = "tests/faults/rvt_to_slvt.patch"
+command = "make deep-vt-share"
+says    = "against a limit of 25%: FAIL"
+needs   = ["build/deep/layout/6_final.odb"]
+
+# Synthesis without the island cells kept by instance removes the spare
+# flops and the unloaded gates
+[[fault]]
+name    = "spare_cells_unkept"
+patch   = "tests/faults/r14_spare_cells_unkept.patch"
+command = "make deep-spare-count"
+says    = "533 expected"
+needs   = ["build/deep/synth/sgpm.v", "build/deep/synth/inputs.sha256", "build/deep/layout/6_final.v"]
