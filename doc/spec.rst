@@ -1688,3 +1688,24 @@ REVISION 6
 REVISION 6 has bits 1 and 2 (CONFIG bits 9 and 10) on the TIEHI of their
 pairs and bits 0 and 3 on their TIELO. CONFIG reads 0x00000608, with
 ``LANES`` 8 in bits 4:0.
+
+RTL freeze of release 3.0
+-------------------------
+
+The derivative's RTL is frozen at commit 21de273, with the outline derived
+from it (``make deep``, report ``floorplan_plan.json``; run record "Floorplan
+of release 3.0"):
+
+======================================  =====================================
+Figure                                  Value
+======================================  =====================================
+Die                                     205.632 x 146.880 um, 30,203.2 um2
+Core                                    201.312 x 142.56 um, 28,699.0 um2
+Cells / macros at the floorplan         6,893.95 / 6,147.79 um2
+Starting utilization                    45.44%
+======================================  =====================================
+
+After the freeze an RTL change of the derivative needs a reason from a
+report, a review or a failing test. The first full pass on this outline was
+signed off by the whole command (run record "First full pass of release
+3.0").

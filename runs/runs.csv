@@ -72,3 +72,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-2.1-clean-lowpower-1000,signoff,85.6,0.0,10.4,,0,8409.1,961550b
 2026-12-24,release-2.1-lowpower-1100-release,signoff,21.3,0.0,10.4,,0,8409.1,961550b
 2026-12-24,release-2.1-lowpower-1000-release,signoff,85.6,0.0,10.4,,0,8409.1,961550b
+2026-12-24,release-3.0-trial-centred,detail_place,9.2,0.0,17.1,0,,7084.9,0e2efe0
+2026-12-24,release-3.0-trial-low,detail_place,2.7,0.0,17.2,0,,7088.4,0e2efe0
+2026-12-24,release-3.0-first-pass,final,10.6,0.0,10.8,0,0,7938.6,64ef9f8
+2026-12-24,release-3.0-second-pass-signoff,signoff,19.5,0.0,9.1,0,0,7877.1,0e2efe0

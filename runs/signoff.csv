@@ -59,6 +59,21 @@ sgpm_compact_1100,setup_slack_ns,0.015521
 sgpm_compact_1100,synth_cells,39622
 sgpm_compact_1100,timed_endpoints,52599
 sgpm_compact_1100,wire_length_um,436302
+sgpm_deep,bench_ctu_cycles,13658
+sgpm_deep,bench_latency_max,17
+sgpm_deep,cell_area_um2,7895.55
+sgpm_deep,core_area_um2,28699
+sgpm_deep,die_area_um2,30203.2
+sgpm_deep,excepted_endpoints,746
+sgpm_deep,exceptions,12
+sgpm_deep,hold_slack_ns,0.009141
+sgpm_deep,max_delays_ns,1
+sgpm_deep,period_ns,1
+sgpm_deep,power_mw,43.8078
+sgpm_deep,setup_slack_ns,0.019457
+sgpm_deep,synth_cells,35999
+sgpm_deep,timed_endpoints,50437
+sgpm_deep,wire_length_um,326358
 sgpm_eco,bench_ctu_cycles,8642
 sgpm_eco,bench_latency_max,16
 sgpm_eco,cell_area_um2,8176
