@@ -1077,6 +1077,12 @@ Of the 17 branches left uncovered, seven are release 1.0's in
 ``sgpm_gpm_weight`` and one in ``sgpm_pred``, and nine are hold arms behind
 the gates of release 2.1, as in 2.1.
 
+These figures are from the RTL before the freeze. The whole sign-off on the
+frozen RTL and its first full pass (run record "First full pass of release
+3.0") drew its mutants again and caught 96.7% of all and 95% of the control
+mutants, with 99.3% of lines and 96.5% of branches covered. Its survivors
+were not reviewed one by one.
+
 Unit tests
 ----------
 
