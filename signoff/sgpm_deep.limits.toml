@@ -88,3 +88,20 @@ macro_mw.fakeregfile_128x64 = 2.0
 [[goal]]
 figure = "bench_ctu_cycles"
 max    = 16000
+
+# Outline fixed at the derivative's RTL freeze: 205.632 x 146.880 um die
+# (30,203.2 um2), 1.4:1 at 46% starting utilization, 1.0's rule and grid
+[[goal]]
+figure = "die_area_um2"
+min    = 30190
+max    = 30215
+
+[[goal]]
+figure = "die_width_um"
+min    = 205.60
+max    = 205.66
+
+[[goal]]
+figure = "die_height_um"
+min    = 146.85
+max    = 146.91
