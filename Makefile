@@ -230,10 +230,12 @@ $(LAYOUT_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha256
 $(STAMPS)/finish.sha256: $(LAYOUT_DIR)/5_3_eco.odb $(FLOW_DIR)/finish.tcl $(FLOW_BASE) layout-force
 	$(update_stamp)
 
-$(LAYOUT_DIR)/6_final.odb: $(STAMPS)/finish.sha256
+# The stage writes the DEF and the netlist beside the database. They are
+# products of its recipe, so that make reads their new dates within the call
+# that rebuilt them: as targets without a recipe, the GDS, picture and views
+# behind them were left stale until the next call.
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(STAMPS)/finish.sha256
 	$(call run_stage,finish)
-
-$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 
 # Extracted timing, one corner a session
 define final_report
@@ -315,6 +317,7 @@ signoff: gds final views check-floorplan
 	$(MAKE) r15-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) lowpower-signoff
+	$(MAKE) deep-signoff
 
 # Margins by path class: the worst endpoints of the last sign-off run, and
 # the worst paths from and to the macros at each corner

@@ -119,10 +119,7 @@ deep-grt: deep-src
 deep-route: deep-src
 	$(DEEP_MAKE) route
 
-# A rebuilt final database can leave the GDS, picture and views of the
-# previous one behind in a single call, so the goals are asked for twice
 deep-layout: deep-src
-	$(DEEP_MAKE) gds final views
 	$(DEEP_MAKE) gds final views
 
 deep: deep-layout
