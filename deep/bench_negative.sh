@@ -17,21 +17,28 @@ THREADS=${THREADS:-4}
 RUN_LIMIT=${RUN_LIMIT:-300}
 COPY_TEST=workload
 
-# Copies of the 3.0 RTL. Each entry holds the file, the original lines and
-# their replacements, one line each and separated by |.
-COPY_NAMES=(pbuf_latency early_release)
-COPY_FILES=(sgpm_pkg.sv sgpm_issue.sv)
+# Copies of the 3.0 RTL: the buffer's latency one short, a set released at
+# the first word of its CU's last candidate, and the channel's read register
+# clocked in every cycle, so that it also takes the RAM's output in a cycle
+# after no read, which the RAM model drives to X. Each entry holds the file,
+# the original lines and their replacements, one line each and separated
+# by |.
+COPY_NAMES=(pbuf_latency early_release read_open)
+COPY_FILES=(sgpm_pkg.sv sgpm_issue.sv sgpm_pbuf.sv)
 COPY_FROM=(
   "  localparam int PBUF_LATENCY  = 4;"
   "      tail_valid <= job_pop;|    if (job_pop) begin"
+  "      .enable  (read_valid),"
 )
 COPY_TO=(
   "  localparam int PBUF_LATENCY  = 3;"
   "      tail_valid <= fire && last_cand && word_index == 0;|    if (fire && last_cand && word_index == 0) begin"
+  "      .enable  (1'b1),"
 )
 COPY_EXPECT=(
   "a result mismatch"
   "the ownership assertion"
+  "a result mismatch"
 )
 
 mode=check
@@ -354,7 +361,7 @@ if [ "$mode" = selftest ]; then
     exit 1
   fi
 elif [ "$misses" -eq 0 ]; then
-  echo "bench_negative: PASS, REVISION 5 caught on CONFIG, PBUF_LATENCY 3 and the early release caught, in $elapsed s"
+  echo "bench_negative: PASS, REVISION 5 caught on CONFIG, PBUF_LATENCY 3, the early release and the open read register caught, in $elapsed s"
 else
   echo "bench_negative: FAIL, $misses misses in $elapsed s"
   exit 1

@@ -19,7 +19,10 @@ gds   = "$layout.gds"
 # ============================================================================
 
 # The kit's model of the 256-word RAM has the LEF's pins but ORs a write into
-# the stored word, and the regfile's model does not match its pins.
+# the stored word. The project's model reads as the kit's does (rd_out is X
+# after a cycle with ce_in low and gives the old word in a write cycle) and
+# replaces the word on a write. The regfile's kit model does not match its
+# pins.
 [[macro]]
 name  = "fakeram7_256x256"
 model = ["deep/models/fakeram7_256x256.sv"]
