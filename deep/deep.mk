@@ -164,3 +164,5 @@ include deep/weight.mk
 include deep/sources.mk
 include deep/unit.mk
 include deep/layout.mk
+include deep/macro.mk
+include deep/activity.mk
