@@ -63,8 +63,8 @@ deep-macro-pins-selftest:
 # ============================================================================
 
 # The cases, the patched bench on the patched RTL, the negative runs, the
-# latency unit runs and the RAM pins. The bench reads its case files from the
-# 1.5 copy.
+# latency unit runs, the RAM pins and read behaviour, and the gates' open
+# cycles. The bench reads its case files from the 1.5 copy.
 DEEP_CI_OUT ?= build/signoff/ci_deep_sources
 
 ci-deep-sources: deep-src r15-src lowpower-src
@@ -74,5 +74,7 @@ ci-deep-sources: deep-src r15-src lowpower-src
 	$(MAKE) --no-print-directory deep-latency-unit deep-latency-unit-lowpower deep-latency-unit-mutant deep-latency-unit-max
 	$(MAKE) --no-print-directory deep-weight-unit-selftest
 	$(MAKE) --no-print-directory deep-macro-pins deep-macro-pins-selftest
+	$(MAKE) --no-print-directory deep-macro-read deep-macro-read-selftest
+	$(MAKE) --no-print-directory deep-gate-activity deep-gate-activity-selftest
 
 endif

@@ -1077,11 +1077,67 @@ Of the 17 branches left uncovered, seven are release 1.0's in
 ``sgpm_gpm_weight`` and one in ``sgpm_pred``, and nine are hold arms behind
 the gates of release 2.1, as in 2.1.
 
-These figures are from the RTL before the freeze. The whole sign-off on the
-frozen RTL and its first full pass (run record "First full pass of release
-3.0") drew its mutants again and caught 96.7% of all and 95% of the control
-mutants, with 99.3% of lines and 96.5% of branches covered. Its survivors
-were not reviewed one by one.
+These figures are from the RTL before the freeze.
+
+Survivors of the frozen RTL
+---------------------------
+
+The whole sign-off on the frozen RTL and its first full pass (run record
+"First full pass of release 3.0") drew its mutants again and caught 96.7% of
+all (29 of 30) and 95% of the control mutants (19 of 20), with 99.3% of lines
+and 96.5% of branches covered. Every mutant that it did not count as caught
+was read against the RTL, with its verdict in ``mutants/mutants.csv`` and its
+last run in ``mutants/runs``. They are given in the following table. Two are
+survivors, four were replaced by the sign-off's own proof of equivalence, and
+two were set aside as changes that no output uses.
+
+======  =======  ==========  ================================================  ================================================
+Mutant  Draw     Verdict     Change                                            Review
+======  =======  ==========  ================================================  ================================================
+1       all      equivalent  ``u_weight.base_row1`` bit 2 inverted             Equivalent. Every column step of the 64 splits
+                                                                               is a multiple of 8, and the weight reads level
+                                                                               bits 5:3 and up. ``make
+                                                                               deep-weight-unit-selftest`` runs all 10,752
+                                                                               rows with it and sees no mismatch.
+25      all      survived    ``u_pred.order_next`` bit 5 stuck at 1 for the    Equivalent. The angles of modes 35 to 49 lie
+                             negative angles                                   between -29 and -1, whose 7-bit codes have
+                                                                               bit 5 set already, and the slot order uses
+                                                                               only the sign. It is release 1.0's second
+                                                                               survivor (section "Known weaknesses"), and the
+                                                                               proof did not finish in the time allowed.
+90      control  equivalent  ``core_rst`` stuck at 1 in the enable of          Equivalent. The gate of the SATD total is held
+                             ``u_total_gate``                                  open, and the total register is loaded only
+                                                                               under ``pair_valid``'s own select, so an
+                                                                               open gate loads the value it holds.
+93      control  equivalent  ``measured_valid`` stuck at 1 in the enable of    Equivalent for the same reason: the maximum
+                             ``u_max_gate``                                    register's own condition decides what it
+                                                                               loads, and the gate only saves power.
+98      control  equivalent  ``job_push`` stuck at 0 in the handover wait      Equivalent at 8 lanes. The pop that the wait
+                             after a pop                                       follows is a fire, and the pace of one word
+                                                                               every two cycles holds the issue in the next
+                                                                               cycle whether or not the wait is set.
+104     control  survived    the maximum's condition stuck at 1, so the        Killed by a better test. At the ports every
+                             maximum takes every measured latency              latency is 17, since the pipeline after the
+                                                                               issue never stalls, so the last latency equals
+                                                                               the largest in every bench run. ``make
+                                                                               deep-latency-unit-max`` drives latencies of 1
+                                                                               to 22 into the module alone and fails 6 of 6
+                                                                               seeds on it.
+108     control  set aside   ``u_weight.base_valid`` reset value inverted      Equivalent. The weights it loads after a reset
+                                                                               are loaded again before the first operands
+                                                                               arrive, so no result uses them.
+112     control  set aside   the reset of ``u_pbuf.a_stage`` removed           Equivalent. ``a_stage`` only enables the clocks
+                                                                               of the A-hold and group select registers. The
+                                                                               issue is held in reset with the core, so
+                                                                               ``pr_en`` is 0 and shifts zeros into the three
+                                                                               stages. A stage left set by a reset shorter
+                                                                               than three cycles loads data registers whose
+                                                                               contents no result uses before the first A
+                                                                               read after the reset reloads them.
+======  =======  ==========  ================================================  ================================================
+
+No survivor is left unexplained, and the design and the draw were not
+changed for any of them.
 
 Unit tests
 ----------
