@@ -739,6 +739,54 @@ release 3.0").
      - 3.0's sources and flow through placement replace 2.1's flow through
        placement in CI. CI time is measured in a clean clone.
      - CI time in a clean clone (README, section "Release 3.0").
+   * - K7
+     - The kit's model of the 256x256 drives ``rd_out`` to X after a cycle
+       with ``ce_in`` low and reads the old word in a write cycle. The
+       project's first model held ``rd_out`` when not read, so a read
+       register that also took the RAM's word in a cycle after no read
+       would have passed every run.
+     - serious
+     - The project's model reads as the kit's does and keeps only the
+       replacing write. The design was not changed: its read registers are
+       clocked only in the cycle after a read.
+     - The 3.0 bench (11 of 11 runs) and the four-state reset on the model.
+       ``make deep-bench-negative``: the copy with the read register clocked
+       in every cycle fails the workload on its results, and passed it on
+       the first model. ``make deep-macro-read`` compares the model with
+       the kit's in four states (4 of 4 seeds) and fails a model that holds
+       ``rd_out``. Release 2.1's bench on 2.1's design with a 64x256 model
+       of the same read behaviour passes 11 of 11 runs (run record
+       "Sign-off of release 3.0").
+   * - K8
+     - The final stage writes its DEF and netlist beside the database, and
+       make held them as targets without a recipe, so it did not read their
+       new dates in the call that rebuilt them, and the GDS, picture and
+       views stayed those of the previous database until the next call.
+     - minor
+     - The database, DEF and netlist are one grouped target of the final
+       stage's recipe, and ``make deep-layout`` asks for its goals once.
+     - A change to an input of the ECO stage followed by one ``make deep``
+       rebuilt the final DEF and, in the same call, the GDS, picture and
+       views (run record "Sign-off of release 3.0").
+   * - K9
+     - The whole sign-off on the frozen RTL left mutants 25 and 104 alive
+       and replaced or set aside six more, none of them reviewed one by
+       one.
+     - minor
+     - Each was read against the RTL. Mutant 104 is killed by ``make
+       deep-latency-unit-max``, and the other seven are equivalent, each
+       with its reason. The design and the draw are unchanged.
+     - SGPM Search Engine Verification, section "Survivors of the frozen
+       RTL".
+   * - K10
+     - Release 2.1's open-cycle check of the clock gates was not run on 3.0,
+       whose buffer has new read, hold, write and select gates.
+     - minor
+     - The check runs on 3.0's workload against a table written from the
+       enables. It found the B-address gate open on every A read, 3,172
+       cycles more than its registers need (about 2 uW), which stays with
+       the RTL frozen.
+     - ``make deep-gate-activity`` (104 gates pass) and its self-test.
 
 Figures rechecked
 =================

@@ -224,6 +224,86 @@ Scan chains                           ``build/eco_r13/layout/reports/scan_chains
 The 1.1 GHz grade keeps the function of release 1.2, so its result bits
 63:61 and its REVISION read 0.
 
+Release 3.0
+===========
+
+Release 3.0 is a derivative with deep memories. It has the function of
+release 2.1 with the prediction buffer in two 256-word RAMs in place of
+eight 64-word ones, runs 8 lanes and reads CONFIG 0x00000608 (REVISION 6).
+It is a new part: ``make deep`` lays it out afresh from the RTL into
+``build/deep`` on its own outline, and one database is signed off at 1.0 GHz
+with release 1.1's constraints (run record "Sign-off of release 3.0"). What
+differs for the integrator is the following:
+
+* the abstract ``views/deep/sgpm.lef`` is 205.632 x 146.880 um (30,203.2
+  um2, core 201.312 x 142.56 um), in place of 2.1's 223.776 x 159.84 um,
+* every port keeps its edge, its layer (M5 on the north and south edges, M4
+  on the west and east) and its place in the order along the edge, and the
+  positions follow the new edges, as given in the table below,
+* LATENCY reads 17, where release 2.1 reads 16, because a word is now read
+  in two cycles and LATENCY counts from the second. At 8 lanes ``res_valid``
+  rises 21 cycles after the issue of a CU's last word when no earlier
+  result waits (SGPM Search Engine Interface, section 3), and a
+  CTU takes 13,658 cycles of the workload,
+* the timing views are ``views/deep/sgpm.slow.lib`` (SS) and
+  ``sgpm.fast.lib`` (FF), each written in a session of its own corner from
+  the new layout. The ``clk`` insertion is 258.4 ps at SS and 153.9 ps at
+  FF, and every register lies within 16.4 ps of that mean at SS.
+
+The pin stretches are given in the following table, in um from the die's
+south-west corner, read off the abstract.
+
+==================================  =====  =====  ===================
+Ports                               Edge   Pins   Stretch
+==================================  =====  =====  ===================
+``nbr_*``                           north  82     36.59 to 88.48
+``org_*``                           north  162    89.05 to 169.12
+``cmd_*``                           west   66     116.46 to 142.52
+``ahb_*``, ``hclk``, ``hresetn``    south  88     36.44 to 69.76
+``res_*``, ``clk``, ``rst_n``       south  68     72.44 to 133.21
+``scan_*``, ``test_mode``           east   34     116.65 to 142.33
+==================================  =====  =====  ===================
+
+The four macros are placed as given in the following table. Each 256x256 RAM
+(33.25 x 84.0 um) stands flush with a side of the core, under an M7 band,
+with its pins facing the core's middle. The regfiles stand at the north edge
+under the ``nbr_*`` pins.
+
+===================================  ======================  ==============================  ===========
+Instance                             Macro                   Lower left, um                  Orientation
+===================================  ======================  ==============================  ===========
+``u_pbuf.g_set[0].u_ram.u_macro``    ``fakeram7_256x256``    (2.160, 30.240)                 mirrored (MY)
+``u_pbuf.g_set[1].u_ram.u_macro``    ``fakeram7_256x256``    (170.222, 30.240)               R0
+``u_nbr_store.u_rf_high.u_macro``    ``fakeregfile_128x64``  (57.024, 111.120)               mirrored (MY)
+``u_nbr_store.u_rf_low.u_macro``     ``fakeregfile_128x64``  (80.460, 111.120)               mirrored (MY)
+===================================  ======================  ==============================  ===========
+
+The M7 bands are one sixth of the width at each side, x = 0 to 34.272 um and
+171.360 to 205.632 um, and belong to the core's CTU buses. The abstract's M7
+obstruction covers only the span between them (34.272 to 171.360 um). The
+block has none of its own M7 wires in the bands. Under them lie the two
+RAMs and the rows above and below them, 16.37% of the row area, which hold
+the command unit and the register block. The block's grid ends on M9 with
+ten VDD and ten VSS straps, 1.6 um wide at a pitch of 21.6 um, which are its
+supply pins. An integrator must not place anything over the block or route
+on M1 to M6, M8 or M9 over it, must route M7 only inside the two bands, and
+must feed the M9 straps from the top's grid.
+
+The constraints, port budgets, clocks, modes, STATUS, ERROR and the 22-cycle
+bound are those of release 2.1 at 1.0 GHz (``build/deep/src/constraints``,
+release 1.1's). The scan chains are 16, 15 on ``clk`` and one on ``hclk``. The
+files of release 3.0 are given in the following table.
+
+====================================  ==============================================
+File                                  Release 3.0
+====================================  ==============================================
+GDS, final netlist, SPEF              ``build/deep/layout``, ``build/deep/views``
+``sgpm.lef``                          ``views/deep/sgpm.lef``
+``sgpm.slow.lib``, ``sgpm.fast.lib``  ``views/deep/``
+Constraints                           ``build/deep/src/constraints``
+Scan chains                           ``build/deep/layout/reports/scan_chains.rpt``
+====================================  ==============================================
+
 Release 2.1
 ===========
 

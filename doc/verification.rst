@@ -1161,12 +1161,35 @@ Unit tests
   signal pins (6 pins, 523 bits, equal) and reports that the kit's write
   merges the new word into the old one. Its self-test fails each of 10 bad
   inputs, among them a LEF without ``we_in`` and an empty model.
+* ``make deep-macro-read`` (``deep/macro_read_tb.sv``) runs the kit's model
+  of the 256x256, renamed in a copy, beside the project's model on random
+  reads, writes, idle cycles and unknown controls, and compares ``rd_out``
+  in four states in every cycle, and against the testbench's own copy of
+  the words. Both memories start from the same random words and every write
+  only sets bits, so the kit's merging write and the model's replacing write
+  store the same word. Four seeds of 20,000 cycles pass with no mismatch,
+  with 8,662 to 9,160 reads (2,346 to 2,642 of them after an idle cycle),
+  4,275 to 4,798 writes and 41 to 51 corruptions of the whole memory by an
+  unknown control. The self-test holds ``rd_out`` in idle cycles, as the
+  first model did, and fails all four seeds on the idle cycles.
+* ``make deep-gate-activity`` runs release 2.1's open-cycle check of every
+  register clock gate (``lowpower/gate_activity.py``) on 3.0's workload at 8
+  lanes (27,841 cycles), against ``deep/gates.tsv``, which ``make
+  deep-gate-table`` (``deep/gate_table.py``) writes from the enables. All
+  104 gates pass within 0.1 points. The check's own messages still speak of
+  release 2.0's enables, which here means the table. The buffer's new gates
+  open as follows: write 3,100 and 3,124 cycles (one a write), read 10,968
+  and 10,724 (one a read, A and B), hold 6,224 and 6,208 (one an A read),
+  select 12,432. The B-address gate opens on every A read (12,432 cycles),
+  while its registers are used only after the 9,260 A reads whose slots
+  differ, so it opens 3,172 cycles more than it must (about 2 uW). The
+  self-test ties the snapshot gate open and fails it alone.
 
 Negative runs
 -------------
 
 ``make deep-bench-negative`` (``deep/bench_negative.sh``) runs the 3.0
-testbench on the 3.0 design (11 of 11 runs pass) and on three designs that
+testbench on the 3.0 design (11 of 11 runs pass) and on four designs that
 must fail:
 
 * release 2.1's design: every run fails first on CONFIG (``CONFIG reads
@@ -1181,7 +1204,13 @@ must fail:
   the read issue still holds``, followed by the same-cycle assertion. The
   copy changes the release and the register that names the released set,
   two lines of ``sgpm_issue``. With the release alone changed, the register
-  names the previous CU's set, and the copy fails only on throughput.
+  names the previous CU's set, and the copy fails only on throughput,
+* a copy whose channel read register is clocked in every cycle (the enable
+  of ``u_read_gate`` tied to 1), so that it also takes the RAM's output in a
+  cycle after no read: the workload fails on its results (``CU 2 result
+  e10a001870Xxxxxx, expected e10c0067b280061c``). With the RAM model of the
+  first sources, which held ``rd_out`` when not read, this copy passed the
+  workload, so that model hid the fault.
 
 Each copy is checked to differ from the 3.0 RTL in exactly its lines. The
 self-test swaps the unchanged design into each negative slot, which must be
@@ -1193,10 +1222,17 @@ copy (93 pass, among them CONFIG 0x00000608).
 Weaknesses
 ----------
 
-* The kit's Verilog of the 256x256 also reads during a write and drives X
-  on its output when not enabled. The project's model does neither, and the
-  design takes the RAM's word only in the cycle after a read, which no
-  check holds it to.
-* The gate activity check of release 2.1 is not run on 3.0, so a new gate
-  (``u_pbuf`` read, hold and B-address gates) held open would show only in
-  power.
+* The project's model of the 256x256 reads as the kit's does: ``rd_out``
+  is X after a cycle with ``ce_in`` low, a write cycle reads the old word,
+  and an unknown control makes every word unknown. Only its write differs,
+  replacing the word where the kit's model merges it. The bench passes its
+  11 runs and the four-state reset passes on it. The bench runs in a
+  two-state simulator in the sign-off, where X reads as a value, so the
+  four-state runs of ``make deep-bench-negative`` and ``make xcheck`` are
+  the ones that show an X reaching a result.
+* The B-address gate opens on every A read, 3,172 cycles more than its
+  registers need on the workload. The RTL is frozen and the cost is about
+  2 uW, so it stays.
+* Scan shift opens every gate, so the read registers take the RAM's X in
+  shift. No functional run covers it, and the scan chains are checked by
+  the shift simulation only.
