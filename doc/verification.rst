@@ -1051,27 +1051,27 @@ The time-stamp mutant of ``sgpm_latency_check`` (mutant 16, bit 7 of
 release. The survivors and what covers each are given in the following
 table.
 
-======  =======  ===============================================  ==================================================
-Mutant  Draw     Change                                           Cover
-======  =======  ===============================================  ==================================================
-1       all      ``u_weight.base_row1`` bit 2 inverted            equivalent: every column step of the 64 splits is
-                                                                  a multiple of 8, and the weight reads level bits
-                                                                  5:3 and up; ``make deep-weight-unit-selftest``
-                                                                  runs all 10,752 rows with it and sees no mismatch
-25      all      ``u_pred.order_next`` bit 5 stuck at 1           release 1.0's second survivor, which changes no
-                                                                  output (section "Known weaknesses")
-90      control  ``core_rst`` stuck at 1 in ``u_total_gate``'s   the gate held open, equivalent at the ports
+======  =======  ===================================================  ==================================================
+Mutant  Draw     Change                                               Cover
+======  =======  ===================================================  ==================================================
+1       all      ``u_weight.base_row1`` bit 2 inverted                equivalent: every column step of the 64 splits is
+                                                                      a multiple of 8, and the weight reads level bits
+                                                                      5:3 and up; ``make deep-weight-unit-selftest``
+                                                                      runs all 10,752 rows with it and sees no mismatch
+25      all      ``u_pred.order_next`` bit 5 stuck at 1               release 1.0's second survivor, which changes no
+                                                                      output (section "Known weaknesses")
+90      control  ``core_rst`` stuck at 1 in ``u_total_gate``'s        the gate held open, equivalent at the ports
                  enable
-93      control  ``measured_valid`` stuck at 1 in                 the gate held open, equivalent at the ports
+93      control  ``measured_valid`` stuck at 1 in                     the gate held open, equivalent at the ports
                  ``u_max_gate``'s enable
-98      control  ``job_push`` stuck at 0 in the handover wait     equivalent at 8 lanes: the pop is a fire, and the
-                 after a pop                                      pace holds the issue in the next cycle whether or
-                                                                  not the wait is set
-104     control  the maximum's condition stuck at 1               ``make deep-latency-unit-max`` fails in 6 of 6
-                                                                  seeds
-108     control  ``u_weight.base_valid`` reset value inverted     equivalent: the weights it loads after a reset are
-                                                                  loaded again before the first operands arrive
-======  =======  ===============================================  ==================================================
+98      control  ``job_push`` stuck at 0 in the handover wait         equivalent at 8 lanes: the pop is a fire, and the
+                 after a pop                                          pace holds the issue in the next cycle whether or
+                                                                      not the wait is set
+104     control  the maximum's condition stuck at 1                   ``make deep-latency-unit-max`` fails in 6 of 6
+                                                                      seeds
+108     control  ``u_weight.base_valid`` reset value inverted         equivalent: the weights it loads after a reset are
+                                                                      loaded again before the first operands arrive
+======  =======  ===================================================  ==================================================
 
 Of the 17 branches left uncovered, seven are release 1.0's in
 ``sgpm_gpm_weight`` and one in ``sgpm_pred``, and nine are hold arms behind

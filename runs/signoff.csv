@@ -69,7 +69,7 @@ sgpm_deep,exceptions,12
 sgpm_deep,hold_slack_ns,0.009141
 sgpm_deep,max_delays_ns,1
 sgpm_deep,period_ns,1
-sgpm_deep,power_mw,43.8078
+sgpm_deep,power_mw,43.849
 sgpm_deep,setup_slack_ns,0.019457
 sgpm_deep,synth_cells,35999
 sgpm_deep,timed_endpoints,50437
