@@ -76,3 +76,7 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-3.0-trial-low,detail_place,2.7,0.0,17.2,0,,7088.4,0e2efe0
 2026-12-24,release-3.0-first-pass,final,10.6,0.0,10.8,0,0,7938.6,64ef9f8
 2026-12-24,release-3.0-second-pass-signoff,signoff,19.5,0.0,9.1,0,0,7877.1,0e2efe0
+2026-12-24,release-3.0-one-build-eco-demo,final,15.6,0.0,13.3,,,7988.4,0482f19
+2026-12-24,release-3.0-signoff-record,signoff,19.5,0.0,9.1,0,0,7877.1,d05c5ba
+2026-12-24,release-3.0-clean-signoff,signoff,19.5,0.0,9.1,0,0,7877.1,d05c5ba
+2026-12-24,release-3.0-release,signoff,19.5,0.0,9.1,0,0,7877.1,d05c5ba
