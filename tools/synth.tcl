@@ -83,7 +83,15 @@ if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
 # SLVT only where the clock needs it, at most a quarter of the cells
 set_layout_estimate -figures {leak_price 0.25}
 
-synthesize -stages $output/stages
+# Goal and effort of a release (SYNTH_GOAL, SYNTH_EFFORT), else the defaults
+set synth_options {}
+foreach {name option} {SYNTH_GOAL -goal SYNTH_EFFORT -effort} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    lappend synth_options $option $::env($name)
+  }
+}
+
+synthesize -stages $output/stages {*}$synth_options
 
 # ============================================================================
 # Threshold voltage share

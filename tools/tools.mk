@@ -44,6 +44,9 @@ SYNTH_KEEP  ?=
 # Files that the keep file sources, so that their edits redo synthesis
 SYNTH_KEEP_SOURCES ?=
 SYNTH_MACROS ?=
+# Goal and effort of the mapping, empty for the tool's own (balanced, medium)
+SYNTH_GOAL   ?=
+SYNTH_EFFORT ?=
 RTL_FILES    = rtl/sgpm_pkg.sv $(filter-out rtl/sgpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SYNTH_INPUTS = $(RTL_FILES) tools/synth.tcl $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) $(SYNTH_KEEP) $(SYNTH_KEEP_SOURCES)
 
@@ -55,12 +58,12 @@ synth: $(SYNTH_DIR)/sgpm.v
 # line, so a file that is touched but not edited starts no synthesis.
 $(SYNTH_DIR)/inputs.sha256: tools-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_RUN) LANES=$(LANES) $(SYNTH_SDC)$(if $(SYNTH_MACROS), SYNTH_MACROS=$(SYNTH_MACROS))"; } > $@.new
+	@{ sha256sum $(SYNTH_INPUTS); echo "$(SYNTH_RUN) LANES=$(LANES) $(SYNTH_SDC)$(if $(SYNTH_MACROS), SYNTH_MACROS=$(SYNTH_MACROS))$(if $(SYNTH_GOAL), SYNTH_GOAL=$(SYNTH_GOAL))$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT))"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(SYNTH_DIR)/sgpm.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages
-	SYNTH_KEEP=$(SYNTH_KEEP) SYNTH_MACROS="$(SYNTH_MACROS)" $(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_KEEP=$(SYNTH_KEEP) SYNTH_MACROS="$(SYNTH_MACROS)" SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH_RUN) $(SYNTH_DIR) $(LANES) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.rpt
