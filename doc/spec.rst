@@ -1709,3 +1709,84 @@ After the freeze an RTL change of the derivative needs a reason from a
 report, a review or a failing test. The first full pass on this outline was
 signed off by the whole command (run record "First full pass of release
 3.0").
+
+Release 3.1: area recovery on the deep-memory derivative
+========================================================
+
+Part
+----
+
+The encoder core places the engine in a slot cut to the block's LEF, so
+standard-cell area that the block gives back becomes die. Release 3.1 is
+release 3.0 with less standard-cell area and, by 1.0's outline rule, a
+smaller die. Function, ports, pin edges and order, clocks, modes, ``LANES``
+8, LATENCY 17, macros and the 1.0 GHz limits are 3.0's. The differences are
+given in the following table.
+
+=============================  ===================================  ==============================================
+Item                           Release 3.0                          Release 3.1
+=============================  ===================================  ==============================================
+Function                       REVISION 6, CONFIG 0x00000608        the same at the ports, REVISION 7 (0x00000708)
+Cell area at sign-off          7,895.6 um2                          at most 7,370 um2 (6.7% less)
+Cells at the floorplan         6,894.0 um2                          measured, sets the die
+Outline                        205.632 x 146.880 um                 1.0's rule again, 202.608 x 144.72 um or less
+Cells' power at 1.0 ns         11.142 mW                            at most 11.15 mW
+Spare islands                  41, pitch 23.5 um                    41, pitch 23.0 um, reach 26 um
+=============================  ===================================  ==============================================
+
+Timing, drop, scan (16 chains), the SLVT share (25%), the hold repair
+margin (10 ps at sign-off) and the skew bound per register (30 ps) are
+unchanged. Release 3.1 is a set of patches in ``area/`` applied after release
+3.0's to a copy of the sources. ``make area`` builds it into ``build/area``,
+and the limits are ``signoff/sgpm_area.limits.toml``.
+
+Levers
+------
+
+The area of release 3.0 is broken down by class, unit and cause in the
+generated table ``area/breakdown_3.0.rst`` (run record "Area of release
+3.0"). The levers and their expected savings, taken from 3.0's cell area
+and fixed before each is laid out, are given in the following table. Each is
+measured alone against 3.0 in a trial through global routing, or through the
+ECO for lever 5.
+
+=====  ====================================================  ==================  ==============================
+Lever  Change                                                Expected saving     Measured at
+=====  ====================================================  ==================  ==============================
+2      Hold buffers at their cause: scan links ordered by    200 to 350 um2      global route, after repair
+       clock leaf after the tree is built
+3      Synthesis for area off the critical paths             100 to 200 um2      global route, after repair
+4      RTL register by register from the breakdown           counted per change  synthesis and floorplan
+5      Sizing on slack in the ECO, setup and hold repaired   50 to 150 um2       ECO on the routed design
+       again after it
+=====  ====================================================  ==================  ==============================
+
+The goal of 7,370 um2 takes the middles of levers 2, 3 and 5 (275 + 150 +
+100 um2) from 3.0's 7,895.6 um2. Lever 4 counts only where the breakdown
+shows a register that another already holds. Arithmetic widths are not a
+lever, since 3.0's equal the bounds of an 8x8 Hadamard of 11-bit
+differences. Full scan, the 41 spare islands, every clock gate, the macros,
+``LANES``, the hold margin, the uncertainty and the tap pitch stay, and no
+area may come from a violation left unrepaired. A lever that costs more than
+it gives is recorded and left out.
+
+Scan links
+----------
+
+A scan link joins the QN of one flop to the SI of the next in its chain. At
+the FF corner the clock path of each flop carries an early and a late
+derate, and only the part of the path that launch and capture share is
+exempt from it. Two flops on one leaf net share the whole path, and their
+link meets hold with the QN delay alone. Two flops on different leaves lose
+the derate over the branches below their common buffer, which in 3.0 took a
+hold buffer on most such links. The chains of 3.0 follow a serpentine by
+location, so most links cross a leaf.
+
+Release 3.1 keeps each chain's flops, ports and length from the stitch after
+global placement. Once the trees are built and before timing repair, the
+flops of each chain are ordered again: leaves in the tree's depth-first
+order, siblings with the later clock first, and the flops of one leaf by
+nearest neighbour (``area/flow/scan_order.tcl``). A link across leaves then
+captures on a clock no later than its launch. The scan chain report is
+written again with the new ends, and the shift simulation runs through
+every chain as before.
