@@ -22,7 +22,7 @@ AREA_CONFIG   = signoff/sgpm_area.toml
 AREA_LANES    = 8
 
 .PHONY: area area-src area-synth area-equiv area-place area-grt area-route area-layout area-stage area-trial \
-  area-trial-synth ci-area-early
+  area-trial-synth area-cases ci-area-sources ci-area-early
 
 ifndef AREA_SUBMAKE
 
@@ -55,10 +55,11 @@ $(AREA_RTL) $(AREA_SRC)/design.json: $(AREA_SRC)/patched.sha256
 # Synthesis and layout from the copy
 # ============================================================================
 
-# Synthesis settings of the release: the mapping for area off the paths that
-# were within 40 ps of setup at SS in release 3.0's sign-off
+# Synthesis settings of the release. The goal "area" left 3.0's netlist as
+# it was, and the highest effort gave 50 um2 less with the clock still met
+# (run record "Release 3.1 trials and first full pass").
 AREA_SYNTH_GOAL   ?=
-AREA_SYNTH_EFFORT ?=
+AREA_SYNTH_EFFORT ?= max
 
 AREA_MAKE_VARS = $(subst DEEP_SUBMAKE=1,DEEP_SUBMAKE=1 AREA_SUBMAKE=1,$(DEEP_MAKE_VARS)) \
   SYNTH_DIR=$(AREA_SYNTH) RTL_FILES="$(AREA_RTL)" SYNTH_SDC=$(AREA_SRC)/constraints/sgpm_func.sdc \
@@ -121,8 +122,35 @@ area-trial-synth: area-src
 	  RTL_FILES="$(AREA_TRIAL_RTL)" synth
 
 # ============================================================================
+# Cases against the 3.1 model
+# ============================================================================
+
+# The cases of release 1.3 against a regeneration from the model of release
+# 3.1, then the model's own tests in the copy (CONFIG 0x00000708)
+AREA_CASES_DIR = $(AREA_DIR)/unit/cases
+
+area-cases: area-src
+	@mkdir -p $(AREA_CASES_DIR)
+	cat $(DEEP_MODEL_PATCHES) area/model.patch > $(AREA_CASES_DIR)/model.patch
+	PYTHON=$(PYTHON) eco/r13/cases_patch.sh --check --model-patch $(AREA_CASES_DIR)/model.patch
+	cd $(AREA_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
+
+# Release 3.0's cases, unit checks and negative runs of its bench, then the
+# 3.1 model's tests and the port comparison, which runs 3.1's bench on 3.1
+# beside 3.0 and so takes the place of 3.0's bench run
+ci-area-sources: deep-src r15-src lowpower-src area-src
+	$(MAKE) --no-print-directory deep-cases area-cases
+	$(MAKE) --no-print-directory area-compare
+	$(MAKE) --no-print-directory deep-bench-negative deep-bench-negative-selftest
+	$(MAKE) --no-print-directory deep-latency-unit deep-latency-unit-lowpower deep-latency-unit-mutant deep-latency-unit-max
+	$(MAKE) --no-print-directory deep-weight-unit-selftest
+	$(MAKE) --no-print-directory deep-macro-pins deep-macro-pins-selftest
+	$(MAKE) --no-print-directory deep-macro-read deep-macro-read-selftest
+	$(MAKE) --no-print-directory deep-gate-activity deep-gate-activity-selftest
 
 # The constraints on the placed database before any routing, the spare and
 # tie checks on the synthesized netlist, and the island map of the placed
@@ -146,10 +174,11 @@ endif
 # Inside the flow's own make
 # ============================================================================
 
-# The clock tree stage runs the scan order of area/flow
+# The clock tree stage runs the scan order of area/flow, the ECO its sizing
 ifdef AREA_SUBMAKE
 
 $(STAMPS)/cts.sha256: $(FLOW_DIR)/scan_order.tcl
+$(STAMPS)/eco.sha256: $(FLOW_DIR)/eco_sizing.tcl
 
 endif
 

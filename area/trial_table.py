@@ -80,8 +80,8 @@ def stage_figures(folder, stage, sizes):
     cells = 0
     causes = Counter()
     for name, master in def_components(folder / f"{stage}.def"):
-        # Macros and tap cells lie outside cell_area_um2
-        if master.startswith("fake") or master.startswith("TAPCELL"):
+        # Macros, taps and fill lie outside cell_area_um2
+        if master.startswith(("fake", "TAPCELL", "FILLER", "DECAP")):
             continue
         if master not in sizes:
             raise TrialError(f"{stage}: no size for {master}")
