@@ -794,10 +794,10 @@ class Document:
                 counts["long-wire"] = counts.pop("long wires", 0)
                 listed = [f"{counts[kind]:,} {kind}" for kind in kinds if counts[kind]]
                 absent = [kind for kind in kinds if not counts[kind]]
-                text = f"{stage} reports " + (" and ".join(listed) + " violations" if listed else "no violation")
+                finding = f"{stage} reports " + (" and ".join(listed) + " violations" if listed else "no violation")
                 if listed and absent:
-                    text += f" and no {', '.join(absent[:-1])}{' or ' if len(absent) > 1 else ''}{absent[-1]} violation"
-                found.append(text)
+                    finding += f" and no {', '.join(absent[:-1])}{' or ' if len(absent) > 1 else ''}{absent[-1]} violation"
+                found.append(finding)
         repair = (f"The electrical repair that names its buffers load_slew, max_cap, fanout or wire states what it "
                   f"found: {', and '.join(found)}.") if found else ""
         self.add("Evidence in the logs", paragraph(text), rst_table(columns, rows), paragraph(after),
