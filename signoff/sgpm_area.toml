@@ -60,6 +60,13 @@ sdc  = ["$sdc/sgpm_shift.sdc"]
 [power]
 workload = "test=workload"
 
+# The cells' power that the goal of the limits bounds, as release 2.1
+# defines it: the clock, sequential and combinational parts of the workload
+# power, macros apart
+[[goal]]
+figure = "cell_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+
 # ============================================================================
 # Structure
 # ============================================================================
