@@ -29,6 +29,22 @@ sgpm_1100,setup_slack_ns,0.022972
 sgpm_1100,synth_cells,37818
 sgpm_1100,timed_endpoints,52339
 sgpm_1100,wire_length_um,432900
+sgpm_area,bench_ctu_cycles,13658
+sgpm_area,bench_latency_max,17
+sgpm_area,cell_area_um2,7364.23
+sgpm_area,cell_power_mw,10.807
+sgpm_area,core_area_um2,27839.6
+sgpm_area,die_area_um2,29321.4
+sgpm_area,excepted_endpoints,746
+sgpm_area,exceptions,12
+sgpm_area,hold_slack_ns,0.00824
+sgpm_area,max_delays_ns,1
+sgpm_area,period_ns,1
+sgpm_area,power_mw,43.5107
+sgpm_area,setup_slack_ns,0.01637
+sgpm_area,synth_cells,35384
+sgpm_area,timed_endpoints,50437
+sgpm_area,wire_length_um,337264
 sgpm_compact,bench_ctu_cycles,8642
 sgpm_compact,bench_latency_max,16
 sgpm_compact,cell_area_um2,8447.83
