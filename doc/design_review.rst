@@ -788,6 +788,73 @@ release 3.0").
        the RTL frozen.
      - ``make deep-gate-activity`` (104 gates pass) and its self-test.
 
+Review of release 3.1
+=====================
+
+The plan of release 3.1 (SGPM Search Engine Specification, section "Release
+3.1: area recovery on the deep-memory derivative") and its limits file were
+read against 3.0's RTL widths, records, layout settings and CI time, at the
+data's extremes and against the area and outline budgets. The findings are
+given in the following table, each with the run or test that covers it (run
+records "Area of release 3.0" and "Release 3.1 trials and first full pass").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A test at all-0 or all-1023 samples leaves only the DC coefficient,
+       so every group, pair and block sum is 65,472. A group sum cut to 16
+       bits, a pair to 17 or a cost to 22 passes the unit tests, the bench
+       and a comparison whose stimulus holds no CU at the bounds.
+     - serious
+     - The port comparison adds nine CUs at the SATD's bounds (8x8, 16x16
+       and 32x32, zero neighbours, group, pair and whole-block patterns:
+       98,208, 139,128 and 294,624, and 4,713,984 for a 32x32). Its negative
+       copies narrow one sum by one bit.
+     - ``make area-compare`` (12 of 12 runs identical) and ``make
+       area-compare-negative``: each of the three narrowed copies passes the
+       11 bench runs and fails the bound run on ``res_data``.
+   * - A2
+     - The goal needs 525.6 um2, while levers 2, 3 and 5 were expected to
+       give 350 to 700, and lever 4's widths already equal the Hadamard's
+       bounds. The die also shrinks only in steps.
+     - serious
+     - Goal 7,370 um2 from the levers' middles, lever 4 counted per change,
+       the outline given by its two thresholds.
+     - The breakdown (``area/breakdown_3.0.rst``), the trial table and the
+       whole sign-off's ``cell_area_um2`` goal.
+   * - A3
+     - An area mapping about 3% slower on the command descriptor's path into
+       the reference ring makes it fail, and repair gives the area back.
+     - serious
+     - Lever 3 is judged after repair at global route. The synthesis maps
+       every cone against the 1.0 ns clock at each effort and has no goal
+       per cone. Its area goal kept 3.0's netlist, and the highest effort
+       took 50 um2 from it with the clock still met. Five endpoints were
+       within 40 ps at SS in 3.0's sign-off, all ``u_satd.group_q``.
+     - Trial table at global route (WNS and cell area after repair).
+   * - A4
+     - 3.0's CI took 1,187 s of 1,200, and 3.1 adds a bench, a comparison of
+       two RTL builds on 22 runs and unit tests.
+     - serious
+     - The comparison replaces 3.0's bench run in CI and runs 3.1's bench on
+       3.1 beside 3.0 in one simulation. 3.0's unit checks stay, and the
+       negative copies run outside CI.
+     - CI time in a clean clone.
+   * - A5
+     - The island grid takes whole pitches, rounded down, so 23.5 um gives
+       8 x 5 on a core lower than 142.56 um, one place short.
+     - serious
+     - Pitch 23.0 um, 41 islands, reach 26 um.
+     - The spare count and island map checks on 3.1's layout (8 x 6 grid on
+       the 140.40 um core).
+
 Figures rechecked
 =================
 

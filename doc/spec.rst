@@ -1790,3 +1790,114 @@ nearest neighbour (``area/flow/scan_order.tcl``). A link across leaves then
 captures on a clock no later than its launch. The scan chain report is
 written again with the new ends, and the shift simulation runs through
 every chain as before.
+
+Measured savings
+----------------
+
+Each lever was laid out alone against release 3.0, on 3.0's synthesized
+netlist unless it is a synthesis lever, in a trial folder of
+``make area-trial`` (run record "Release 3.1 trials and first full pass").
+The cell area counts as ``cell_area_um2`` does. The results are given in the
+following table.
+
+=====  ==============================================  ==========  ==========  =========
+Lever  Trial                                           Expected    Measured    At
+=====  ==============================================  ==========  ==========  =========
+2      scan links ordered by clock leaf                200 to 350  466.0 um2   global route
+3      synthesis at the highest effort                 100 to 200  35.5 um2    global route
+3      synthesis at the goal area                      100 to 200  0           synthesis
+4      registers, section "Register changes"           per change  0           synthesis
+5      buffers and inverters downsized on slack        50 to 150   39.6 um2    ECO
+5      the router's own power recovery                 50 to 150   0           ECO
+=====  ==============================================  ==========  ==========  =========
+
+Lever 2 gives more than expected: the hold buffers at global route fall from
+8,033 to 2,003, and the links across clock leaves from 7,827 to 1,095. Lever
+3 at the highest effort takes 50.1 um2 from the synthesized netlist and 56.5
+um2 from the cells at the floorplan, which moves the die one step down, and
+its repair at global route on the smaller die gives part of it back. The
+synthesis has no goal per cone: every cone is mapped against the 1.0 ns
+clock at each effort, and the five endpoints that were within 40 ps at SS
+in 3.0's sign-off (all in ``u_satd.group_q``) keep their timing. The goal
+area kept 3.0's netlist, since the balanced build rated better. The
+router's power recovery changed no cell, so lever 5 is the flow's own
+(``area/flow/eco_sizing.tcl``): each buffer or inverter outside the clock
+trees, the spare islands and the port paths is taken to the smallest size
+of its threshold voltage, and kept there only if every path through it keeps
+15 ps of setup slack at SS, the hold margin at FF and the slew and
+capacitance limits. The setup and hold repair then runs again.
+
+Register changes
+----------------
+
+The registers of 3.0 were read unit by unit against the breakdown, and a
+synthesis that may join equal registers was run beside the release's. No
+register change is made in release 3.1. The candidates and the reasons are
+given in the following table, with the saving that a synthesis of 3.0's RTL
+with each change gave.
+
+==========================================  ===========  =====================================================
+Candidate                                   Synthesis    Reason it is not taken
+==========================================  ===========  =====================================================
+Transpose: one buffer and a partial shadow  259.5 um2    removes the clock gates of the second buffer
+Blend: odd-row hold and side stage 2 gone   77.8 um2     removes the stage's clock gate
+Original queue: stage 1 as wires            32.8 um2     removes the stage's clock gate
+Prediction buffer: one A hold for two sets  27.5 um2     merges the two hold gates into one
+Read issue: no copy in slot 1               25.7 um2     removes the slot's clock gate
+Equal bits of Hadamard, transpose and       about 60     bits of arithmetic values (the LSB that a
+predictor registers (162 flops)                          Hadamard row shares, predictor fractions), which
+                                                         section "Levers" leaves out
+Equal bits of blend entries and the         1.8 um2      below what the flow resolves; left for part two
+selector (5 flops)
+==========================================  ===========  =====================================================
+
+Together the five restructures remove 1,411 flops and 505.6 um2 at
+synthesis, and 12 of the 104 clock gates. Each was checked against its
+module by a formal comparison under its input conditions, complete only at
+reduced word widths for four of them and bounded at full width, and none was
+run in the port comparison or laid out. Registers that nothing reads were already removed by synthesis
+in 3.0.
+
+Outline
+-------
+
+The outline follows 1.0's rule on the scan-inserted netlist at the
+floorplan of the frozen RTL (``make area``, report ``floorplan_plan.json``)::
+
+    cells at the floorplan = 6,837.41 um2, macros 6,147.79 um2
+    core area = (6,837.41 + 6,147.79) / 0.46 = 28,228.7 um2
+    core      = 198.288 x 140.40 um (height 65 x 2.16 um), 27,839.6 um2,
+                nearer than 201.312 x 142.56 um (28,699.0 um2)
+    die       = 202.608 x 144.720 um, 29,321.4 um2
+    starting utilization = 12,985.2 / 27,839.6 = 46.64%
+
+The cells lie below the first threshold of 6,856 um2 and above the second of
+6,462 um2, so the die takes one step, 882 um2 (2.9%) less than 3.0's
+30,203.2 um2.
+
+Floorplan
+---------
+
+The floorplan is 3.0's on the new edges. The RAMs stand flush with the west
+edge (mirrored) and the east edge (R0), at 30.24 to 114.24 um, centred on
+the core's height. The regfiles stand at the north edge of the core (x
+57.024 and 80.460 um) under the ``nbr_*`` pins. The pins keep 1.0's edges
+and order. The M7 bands are a sixth of the width, 33.768 um, and free of
+the block's M7, so each RAM's inner 1.6 um lies under the block's own M7
+span, which it does not use. The island pitch is 23.0 um, which gives an 8 x
+6 grid of 24.79 x 23.40 um places on the 140.40 um core. The 41 islands stand
+on it, and no standard cell lies farther than 23.40 um from one (limit 26).
+
+REVISION 7
+----------
+
+REVISION 7 has bits 0, 1 and 2 (CONFIG bits 8, 9 and 10) on the TIEHI of
+their pairs and bit 3 on its TIELO. CONFIG reads 0x00000708, with ``LANES``
+8 in bits 4:0.
+
+RTL freeze of release 3.1
+-------------------------
+
+The RTL of release 3.1 is frozen at commit 028d35b (``area/rtl.patch``:
+REVISION 7 only). The outline of section "Outline" derives from it, and it
+joins the limits in part two.

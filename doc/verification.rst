@@ -1236,3 +1236,87 @@ Weaknesses
 * Scan shift opens every gate, so the read registers take the RAM's X in
   shift. No functional run covers it, and the scan chains are checked by
   the shift simulation only.
+
+Release 3.1 port comparison
+===========================
+
+Release 3.1 must behave at the ports exactly as release 3.0, cycle for
+cycle, with only the REVISION field of CONFIG changed (0x00000708 against
+0x00000608). Its testbench is 3.0's with REVISION 7 (``area/bench.patch``),
+and ``make area-compare`` (``area/compare.py``) runs it on both designs at
+once.
+
+Method
+------
+
+The comparison copies 3.0's RTL with the prefix ``ref30_`` on every module
+and package and renames 3.1's top ``rel31_sgpm``. A wrapper named ``sgpm``
+(``area/compare/sgpm_compare.sv``) instantiates both on the same inputs and
+drives the testbench from 3.1's outputs, so the testbench also checks 3.1
+against the model. Every output bit is compared with ``!==``, one femtosecond
+after each output change and after every rising edge of ``clk`` and
+``hclk``, so an X on one side only is a mismatch. Only ``ahb_hrdata[11:8]``
+is set aside, and only in the data phase of a CONFIG read, where it must read
+6 on 3.0 and 7 on 3.1. The first mismatch stops the run with its cycle, port
+and both values.
+
+A run passes only with exit code 0, one ``BENCH PASS``, one ``compare:
+PASS`` line and no error line. A missing file, a compile error or a time-out
+of 120 s fails it. The comparison also checks that both copies have
+``LANES`` 8, the REVISIONs 6 and 7, the same nine output ports and the same
+macro models.
+
+Runs
+----
+
+The comparison runs the testbench's 11 plusarg sets and a twelfth run of
+the SATD's bound CUs. The bound run (``+test=stalls +seed=9``) reads a case
+file that the script writes with 3.1's case generator. It holds nine CUs
+(8x8, 16x16 and 32x32, each in three patterns) with every neighbour 0 and
+available, so every prediction is 0, and originals of 0 and 1023 in the
+following patterns (r and c the row and column bits in the 8x8 block):
+
+========  =====================================================  ==========
+Pattern   Originals at 1023                                      Sum
+========  =====================================================  ==========
+group     rows 0 to 2 and 4 to 6                                 98,208
+pair      rows 0 to 2 and the even columns                       139,128
+block     where (r0 c0) xor (r1 c1) xor (r2 c2) is 0             294,624
+========  =====================================================  ==========
+
+The script asserts these sums in the SATD's own order and the model's
+costs, up to 4,713,984 for the 32x32 block pattern. On the design as built
+all 12 runs are identical at the ports (27,841 ``clk`` cycles in the
+workload, 46,829 in ``result_full``, 3,321 in the bound run), in about 5 s.
+
+Negative copies
+---------------
+
+``make area-compare-negative`` first runs the bound run on 3.1 as built,
+which must pass, then three copies of 3.1, each with one SATD sum a bit
+narrower, in one line of ``sgpm_satd.sv``. Each copy must pass the 11
+testbench runs and fail the bound run on ``res_data`` with the expected
+cost. It runs outside CI.
+
+========  ======================  =============================================
+Copy      Change                  First mismatch in the bound run
+========  ======================  =============================================
+group_16  group sum 16 bits       cycle 210, cost 98,208 read as 32,672
+pair_17   pair sum 17 bits        cycle 218, cost 139,128 read as 8,056
+cost_22   CU cost 22 bits         cycle 3,281, cost 4,713,984 read as 519,680
+========  ======================  =============================================
+
+Every narrowed copy passes the 11 testbench runs, so only the bound CUs
+reach these widths. A copy that is not narrowed is reported as a miss.
+
+Weaknesses
+----------
+
+* The negative copies change only the SATD. No copy aims at another output
+  port, and the other ports' comparison is shown to fail only by a run of
+  3.0 against itself, which stops at the first CONFIG read on the REVISION
+  check.
+* The comparison runs the RTL of both releases. The netlists are compared
+  with their RTL by equivalence and by the four-state reset check, not by
+  this comparison.
+

@@ -80,3 +80,12 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-3.0-signoff-record,signoff,19.5,0.0,9.1,0,0,7877.1,d05c5ba
 2026-12-24,release-3.0-clean-signoff,signoff,19.5,0.0,9.1,0,0,7877.1,d05c5ba
 2026-12-24,release-3.0-release,signoff,19.5,0.0,9.1,0,0,7877.1,d05c5ba
+2026-12-24,release-3.1-trial-3.0-flow,global_route,14.1,0.0,12.0,0,,7886.8,028d35b
+2026-12-24,release-3.1-trial-lever2-scan-order,global_route,19.8,0.0,12.0,0,,7420.8,028d35b
+2026-12-24,release-3.1-trial-lever3-effort-high,global_route,16.5,0.0,12.0,0,,7844.9,028d35b
+2026-12-24,release-3.1-trial-lever3-effort-max,global_route,10.6,0.0,12.0,,,7851.3,028d35b
+2026-12-24,release-3.1-trial-lever5-router-recovery,eco,15.6,0.0,12.0,,,7895.3,028d35b
+2026-12-24,release-3.1-trial-lever5-guard5,eco,5.2,0.0,12.0,,,7851.0,
+2026-12-24,release-3.1-trial-lever5-sizing,eco,15.2,0.0,12.0,,,7855.7,ac4d338
+2026-12-24,release-3.1-first-pass-guard5,final,-2.8,-7.1,12.1,,0,7361.4,
+2026-12-24,release-3.1-first-pass-signoff-record,signoff,16.4,0.0,8.2,0,0,7364.2,12f8747
