@@ -96,7 +96,8 @@ Figure                                  Limit        Release 3.0          Releas
 ======================================  ===========  ===================  ===================
 Setup slack at SS, func / shift         >= 0         +19.5 / +180.2 ps    +16.4 / +157.0 ps
 Hold slack at FF, flops                 >= 0         +9.1 ps              +10.8 ps
-Hold slack at FF, macro inputs          >= 0         +14.1 ps             +8.2 ps
+Hold slack at FF, RAM write data        >= 0         +14.1 ps             +15.9 ps
+Hold slack at FF, regfile write data    >= 0         +14.5 ps             +8.2 ps
 Static drop VDD / VSS                   2%           1.35% / 0.95%        1.27% / 1.01%
 cell_area_um2                           <= 7,370     7,895.55             7,364.23
 cell_power_mw (clock + seq + comb)      <= 11.15     11.142               10.807
@@ -150,11 +151,19 @@ Hold, FF, flops     +10.8 ps  ``u_cmd.skid_tail[8]/D``                         `
 The worst drop is 8.88 mV on VDD and 7.09 mV on VSS. The survivors of the
 mutants are 3.0's, 25 and 104, with 108 and 112 set aside by rule.
 
+Continuous integration
+======================
+
+``.ci/run`` in a clean clone of ce460ae (code equal to the head) with
+``HOME`` unset passed in 1,174 s (19 min 34 s), alone on the machine, against
+1,187 s for 3.0's. The port comparison took 5 s in it, and 3.1's flow
+through placement with its early check took the place of 3.0's.
+
 Misses and open items
 =====================
 
 No goal is missed. ``cell_area_um2`` meets its goal by 5.8 um2 only, so part
-two has little room on it. The regfile write-data hold is +8.2 ps, 5.9 ps
+two has little room on it. The regfile write-data hold is +8.2 ps, 6.3 ps
 less than in 3.0, under the 10 ps that the flow keeps by its own extraction;
 the flow reads +12 ps there. The sizing of lever 5 leaves setup at +16.4 ps
 where 3.0 had +19.5. The outline has not joined the limits, so no release

@@ -89,3 +89,4 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-3.1-trial-lever5-sizing,eco,15.2,0.0,12.0,,,7855.7,ac4d338
 2026-12-24,release-3.1-first-pass-guard5,final,-2.8,-7.1,12.1,,0,7361.4,
 2026-12-24,release-3.1-first-pass-signoff-record,signoff,16.4,0.0,8.2,0,0,7364.2,12f8747
+2026-12-24,release-3.1-ci-clean-clone,ci,,,,,,,ce460ae
