@@ -1309,6 +1309,18 @@ cost_22   CU cost 22 bits         cycle 3,281, cost 4,713,984 read as 519,680
 Every narrowed copy passes the 11 testbench runs, so only the bound CUs
 reach these widths. A copy that is not narrowed is reported as a miss.
 
+Sign-off figures
+----------------
+
+The whole sign-off of the frozen RTL (run record "Release 3.1 trials and
+first full pass") passed the bench's 15 items, with 13,658 cycles per CTU and
+LATENCY 17, line and branch coverage of 99.3% and 96.5%, and mutants of
+96.7% and 95% (control). It drew the same 56 mutants as release 3.0's record
+run with the same verdicts, some caught by another run, so the survivors are
+3.0's: 25 and 104, with 108 and 112 set aside by rule, each reviewed in
+section "Survivors of the frozen RTL". The four-state reset passes on the RTL
+and on the final netlist with CONFIG 0x00000708 (``make area-checks``).
+
 Weaknesses
 ----------
 
