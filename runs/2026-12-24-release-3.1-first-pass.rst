@@ -32,6 +32,10 @@ Lever 5, guard 5 ps, ECO           6,893.9    205.6x146.9 47,454  7,850.98  5.2 
 Lever 5, ECO                       6,893.9    205.6x146.9 47,454  7,855.73  15.2   12.0   0.0       9,591    8,145
 =================================  =========  ==========  ======  ========  =====  =====  ========  =======  =====
 
+The expected savings entered the specification in commit 8949450, before
+any lever but the first trial of lever 2 was laid out, and with the plan's
+figures unchanged, lever 2's included.
+
 Lever 2 (``scan_order``) reorders each chain after the clock tree, by leaf
 and tree order. The links across leaves fell from 7,827 to 1,095 and the
 hold buffers at global route from 8,033 to 2,003, a saving of 466.0 um2,
