@@ -171,4 +171,10 @@ two has little room on it. The regfile write-data hold is +8.2 ps, 6.3 ps
 less than in 3.0, under the 10 ps that the flow keeps by its own extraction;
 the flow reads +12 ps there. The sizing of lever 5 leaves setup at +16.4 ps
 where 3.0 had +19.5. The outline has not joined the limits, so no release
-run was made, and the layout was built once, at four threads.
+run was made. The layout was built at four threads only. In the clean
+clone of the CI run, ``make area THREADS=4`` after CI rebuilt the final DEF
+byte for byte (md5 3e9d6bca, 1 min 43 s). After the synthesis script took
+its goal and effort options, releases 3.0, 2.1 and 2.0 synthesized again to
+the same netlists (md5 8edb9e69, 06e3d832, 0722edf4), and ``make deep`` left
+3.0's final DEF (902b487f) and views as committed. Releases 1.0 to 1.5 were
+not rebuilt this time.
