@@ -206,7 +206,10 @@ last cost of its CU reaches the selector. When no earlier result is waiting,
 ``res_valid`` therefore rises 19 cycles after the cycle in which the CU's last
 prediction read is issued at 16 lanes, and 20 cycles after it at 8 lanes.
 Release 3.0 reads each word in two cycles and adds one cycle (section
-"Registers"). The result beat is given in the following table.
+"Registers"). When the engine waits for the last original beat of a CU and no
+earlier result waits, ``res_valid`` is first sampled 1 at the 21st ``clk`` edge
+after the edge that takes that beat at 16 lanes, and at the 23rd in release
+3.0. The result beat is given in the following table.
 
 =====  ============================================================
 Bits   Field
@@ -351,17 +354,19 @@ the ``hclk`` edge that ends the data phase of a write.
 ==================  ====================================  ===============================================
 Signal              Crossing                              Delay
 ==================  ====================================  ===============================================
-ENABLE to the core  2-flop synchroniser in ``clk``        changes after the second ``clk`` edge after D,
-                                                          or the third when the first falls too close
-                                                          to D, so a header is accepted at the fourth or
-                                                          fifth ``clk`` edge after D at the earliest
-STATUS bits         ``clk`` flop, then 2-flop             about three ``hclk`` cycles
+ENABLE to the core  2-flop synchroniser in ``clk``        changes after the second or the third ``clk``
+                                                          edge after D, which of the two is free, so a
+                                                          header is accepted at the fourth or fifth
+                                                          ``clk`` edge after D at the earliest
+STATUS bits         ``clk`` flop, then 2-flop             two ``hclk`` edges after the ``clk`` flop
                     synchroniser in ``hclk``
 CU_COUNT, LATENCY,  request and acknowledge snapshot      one snapshot every eight ``hclk`` cycles
-error events                                              (16 ns), taken about 6 ns after it is loaded
+error events                                              (16 ns), taken in ``hclk`` once its
+                                                          acknowledge is synchronised
 ==================  ====================================  ===============================================
 
-A read therefore shows the core's state of up to about 25 ns earlier.
+A read therefore returns the core's state of at most 8 ns (STATUS) or 28 ns
+(CU_COUNT, LATENCY and the error events) before its address phase.
 
 Resets
 ======
@@ -396,7 +401,7 @@ A core reset drops all CUs in flight and all beats already accepted, empties
 the command buffer, the neighbour store and the original queue, clears HALTED
 and restarts CU_COUNT and LATENCY from 0. It also drops the error events that
 have not yet been passed over in a snapshot, which are those raised since the
-last snapshot was loaded, at most about 20 ns before the internal reset rises.
+last snapshot was loaded, at most 20 ns before the internal reset rises.
 The register block keeps CTRL and ERROR, and CU_COUNT and LATENCY keep their
 last values until the next snapshot. STATUS.CORE_RESET shows the reset once it
 has been synchronised.
@@ -415,8 +420,11 @@ Fabric reset
 
 The register block is reset at every rising edge of ``hclk`` that samples
 ``hresetn`` low. CTRL, ERROR, CU_COUNT and LATENCY return to 0, and transfers
-are ignored. A transfer whose address phase is sampled at the first edge that
-samples ``hresetn`` high is taken.
+are ignored. STATUS is not reset and shows the core's state, with the delay
+of section 7, from the first read after the release. A read whose data
+phase ends at an edge that samples ``hresetn`` low returns any value. A
+transfer whose address phase is sampled at the first edge that samples
+``hresetn`` high is taken.
 
 The snapshot request stays low until the seventh ``hclk`` edge after that edge, and
 the first snapshot is taken about eleven ``hclk`` cycles (22 ns) after it.
@@ -467,7 +475,10 @@ the following table.
    * - Command while both prediction sets are busy
      - The command is taken into the descriptor queue, which holds two complete
        CUs, behind an input buffer of two beats, and waits for a free set.
-       ``cmd_ready`` falls when both are full. No command is lost.
+       ``cmd_ready`` falls when both are full. The reference unit reads its
+       CU from the descriptor queue and frees the entry only when the CU's
+       window is built, so with no neighbour beat offered the command port
+       takes two complete CUs and two more beats. No command is lost.
    * - Neighbour beats sent ahead of their command
      - The neighbour store takes up to 131 beats, 128 in its regfiles and 3 in
        its prefetch queue, which is more than seven 32x32 CUs. ``nbr_ready``
@@ -521,8 +532,9 @@ size      size code 3                                           32x32 (reported 
 
 A size code of 3 with a position off the 32x32 grid therefore sets both SIZE
 and POSITION. The MODE, POSITION and SIZE events are raised when the header is
-decoded and the SLOT event when its candidate beat is decoded, so a CU that a
-sequence error drops later may already have set them.
+decoded, which is when the descriptor queue has room for its CU, and the SLOT
+event when its candidate beat is decoded. A CU that a sequence error drops
+later may therefore already have set them.
 
 Sequence errors
 ---------------
@@ -533,7 +545,8 @@ candidate beat 1 where beat 0 is expected and the reverse. At the first
 sequence error the SEQUENCE bit is set, the incomplete CU is dropped without a
 result and the command port halts. ``cmd_ready`` is registered, so at most one
 further beat is accepted after the beat that causes the error, and it is
-discarded. ``cmd_ready`` then stays low and STATUS.HALTED is 1 until a core
+discarded. Neither beat is decoded, so neither raises MODE, SLOT, POSITION or
+SIZE. ``cmd_ready`` then stays low and STATUS.HALTED is 1 until a core
 reset. CUs whose commands were complete before the error run to completion and
 return their results.
 

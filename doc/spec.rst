@@ -331,8 +331,10 @@ needs 3 x 4,096 x 8 / LANES cycles per CTU. That is 6,144 cycles at 16 lanes and
 12,288 at 8 lanes, against the limit of 16,000 cycles per CTU, which leaves
 9,856 and 3,712 cycles for reference loads, pipeline fill and stalls. The predictor
 also needs 6,144 cycles per CTU at four angles and overlaps with the blend. The
-sustained workload of the testbench (two CTUs, ports always ready) must stay
-within 16,000 cycles per CTU, and 11,000 is the aim at 16 lanes.
+sustained workload of the testbench (two CTUs, each 32x32 quadrant in raster
+order as its sixteen 8x8 CUs in raster order, its four 16x16 CUs and then the
+32x32 CU, every CU with four angles and eight candidates, ports always ready)
+must stay within 16,000 cycles per CTU, and 11,000 is the aim at 16 lanes.
 
 Memories
 ========

@@ -74,7 +74,10 @@ The cases are given in the following table.
 ================  ====  ===  ========  ==========================================================
 Case              Seed  CUs  ERROR     Contents
 ================  ====  ===  ========  ==========================================================
-workload            11  168  0         two CTUs in coding order, 4 angles and 8 candidates each
+workload            11  168  0         two CTUs, each 32x32 quadrant in raster order as its
+                                       sixteen 8x8 CUs in raster order, its four 16x16 CUs and
+                                       then the 32x32 CU, every CU with four angles and eight
+                                       candidates
 stalls_1           101   14  0         mixed sizes, 1 to 4 angles, 1 to 8 candidates
 stalls_2           102   14  0         as stalls_1
 core_reset          21   16  0         mixed CUs
