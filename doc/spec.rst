@@ -26,12 +26,9 @@ The sizing parameter ``LANES`` is the number of samples per cycle through the
 blend and the Hadamard transform. It is 16 by default and 8 is accepted, because
 the transform works on groups of eight samples.
 
-The cell figure has two values. The planned size, about 50,000 placed
-standard cells with ten macros, is the project's own figure, and the design is
-held to it (SGPM search engine, Targets and results). The specification's
-cell ceiling of 100,000 is deliberately twice the planned size, so that a
-change of synthesis settings alone cannot fail the size bar. It is a ceiling,
-not a plan.
+The specification's cell limit is the planned size, about 50,000 placed
+standard cells with ten macros (SGPM search engine, Targets and results). The
+size bar admits a synthesized netlist of up to 1.5 times it, 75,000 cells.
 
 The main figures are given in the following table. Measured values come from
 the whole sign-off of commit a6bf874 from a clean checkout and its testbench
@@ -42,7 +39,7 @@ Figure                               Value               Limit      Status
 ===================================  ==================  =========  =======================
 Core clock ``clk``                   1.0 GHz             1.0 GHz    met at SS (+33.4 ps)
 Fabric clock ``hclk``                500 MHz             500 MHz    met
-Placed standard cells                49,666              100,000    measured (plan 50,000)
+Placed standard cells                49,666              50,000     measured
 SRAM macros                          10                             fixed
 Die outline                          254.02 x 181.44 um             measured
 Starting utilisation                 45.6%               46%        measured
@@ -653,7 +650,7 @@ Figure                               Value               Limit      Status
 ===================================  ==================  =========  =======================
 Core clock ``clk``                   1.1 GHz (909 ps)    909 ps     met at SS (+23.0 ps)
 Hold at FF                           +8.8 ps             0          met
-Placed standard cells                50,341              100,000    measured
+Placed standard cells                50,341              50,000     measured
 Die outline, pins and pin order      those of 1.0                   frozen check passes
 SLVT share of cells                  6.1%                25%        measured
 Power, TT, workload at 909 ps        82.9 mW                        estimate (macro power)
@@ -749,7 +746,7 @@ Nets rerouted                        197                                    250
 Setup at SS, func                    +33.4 ps            +33.4 ps           0
 Port input at SS (``res_ready``)     +68.2 ps            +73.8 ps           0
 Hold at FF                           +9.0 ps             +9.0 ps            0
-Placed standard cells                49,773              49,666             100,000
+Placed standard cells                49,773              49,666             50,000
 Power, TT, workload                  77.42 mW            77.43 mW           estimate
 Static drop per rail, TT             1.50% (VDD)         1.50% (VDD)        2%
 Scan chains on ``clk``               814 to 815          812 to 813         one apart
@@ -1494,8 +1491,8 @@ The sources of 1.0 to 2.1 are not edited. Release 3.0 is a set of patches in
 ``deep/`` applied after release 2.1's to a copy of the sources, with the
 project's own model of the 256-word RAM in ``deep/models``. ``make deep``
 builds it into ``build/deep``. The limits are those of release 1.0 at
-1.0 GHz, with a cell ceiling of 96,000 and a 256x256 counted at 6 mW for the
-drop (``signoff/sgpm_deep.limits.toml``).
+1.0 GHz, with a planned size of 48,000 cells and a 256x256 counted at 6 mW
+for the drop (``signoff/sgpm_deep.limits.toml``).
 
 Memory organisation
 -------------------

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000                   # ceiling, twice the planned 48,000 placed cells
+cells = 48000                   # planned placed cells
 
 [limits]
 ir_drop_pct = 2                 # static drop per rail

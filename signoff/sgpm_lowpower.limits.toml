@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                  # ceiling, twice the planned 50,000 placed cells
+cells = 50000                   # planned placed cells
 
 [limits]
 ir_drop_pct = 2                 # static drop per rail
