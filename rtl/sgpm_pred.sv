@@ -93,8 +93,8 @@ module sgpm_pred
     endcase
   endfunction
 
-  // Slots with a non-negative angle go first, so the first angle of a CU
-  // rarely waits for a projection and the later builds hide behind it.
+  // Slots with a non-negative angle go first, so the projections are built
+  // back to back at the end of the CU.
   function automatic logic [3:0][1:0] slot_order(input logic [2:0] nang,
                                                  input logic [3:0][6:0] mode);
     logic [3:0][1:0] order;
@@ -196,7 +196,10 @@ module sgpm_pred
   // ==========================================================================
 
   // Works through the slots of the CU whose window is presented, in issue
-  // order and ahead of the row issue; restarts when the window is released.
+  // order, one projection at a time; restarts when the window is released.
+  // The bank holds one projection, written while its angle issues: the next
+  // build starts when the angle that owns the bank issues its second last
+  // row, so back to back negative angles issue without a gap.
   localparam logic [1:0] BU_IDLE = 2'd0;
   localparam logic [1:0] BU_RUN  = 2'd1;
   localparam logic [1:0] BU_DONE = 2'd2;
@@ -204,17 +207,19 @@ module sgpm_pred
   logic [1:0]        build_state;
   logic [2:0]        build_next;
   logic [1:0]        build_index;
+  logic              build_fresh;
+  logic              build_ready;
   logic              build_free;
   logic              build_start;
   logic              build_done;
-  logic              consume;
+  logic              handover;
   logic signed [6:0] build_angle;
   logic [6:0]        build_mode;
   logic [32*10-1:0]  project;
 
   assign build_mode  = win_desc.mode[order_next[build_next[1:0]]];
   assign build_angle = angle_of(build_mode);
-  assign build_free  = (build_state == BU_IDLE) | ((build_state == BU_DONE) & consume);
+  assign build_free  = (build_state == BU_IDLE) | handover;
   assign build_start = build_free & win_valid & !release_window
                      & (build_next < win_desc.nang) & (build_angle < 0);
 
@@ -222,20 +227,26 @@ module sgpm_pred
     if (core_rst || release_window) begin
       build_state <= BU_IDLE;
       build_next  <= '0;
+      build_fresh <= 1'b0;
     end else begin
+      build_fresh <= build_start;
       if (build_free && win_valid && build_next < win_desc.nang) begin
         build_next <= build_next + 3'd1;
       end
       if (build_start) begin
         build_state <= BU_RUN;
-        build_index  <= build_next[1:0];
+        build_index <= build_next[1:0];
+      end else if (handover) begin
+        build_state <= BU_IDLE;
       end else if (build_state == BU_RUN && build_done) begin
         build_state <= BU_DONE;
-      end else if (build_state == BU_DONE && consume) begin
-        build_state <= BU_IDLE;
       end
     end
   end
+
+  // The first row may issue two cycles after the build starts: each row
+  // then reads only entries that are already written.
+  assign build_ready = ((build_state == BU_RUN) & !build_fresh) | (build_state == BU_DONE);
 
   sgpm_pred_project u_project (
     .clk          (clk),
@@ -248,7 +259,6 @@ module sgpm_pred
     .win_main_top (win_main_top),
     .win_left     (win_left),
     .build_done   (build_done),
-    .consume      (consume),
     .project      (project)
   );
 
@@ -258,9 +268,13 @@ module sgpm_pred
 
   // Rows go strip by strip (8 columns, all N rows) so that the horizontal
   // lane offsets stay fixed for a strip; the word address is free in order.
+  // A horizontal negative angle takes the row pairs of a strip from the last
+  // to the first, because its first rows reach furthest into the projection.
   logic [1:0]         angle_index;
   logic [1:0]         strip;
   logic [4:0]         row;
+  logic [4:0]         row_turn;
+  logic [4:0]         issue_row;
   logic signed [6:0]  angle;
   logic               vert;
   logic signed [11:0] row_pos;
@@ -270,6 +284,7 @@ module sgpm_pred
   logic [1:0]         strip_last;
   logic               first_row;
   logic               angle_end;
+  logic               angle_turn;
   logic               cu_end;
   logic [6:0]         load_mode;
   logic signed [6:0]  load_angle;
@@ -296,11 +311,15 @@ module sgpm_pred
 
   assign first_row  = (strip == 2'd0) & (row == 5'd0);
   assign angle_end  = (strip == strip_last) & (row == row_last);
+  assign angle_turn = (strip == strip_last) & (row == row_last - 5'd1);
   assign cu_end     = angle_end & (3'(angle_index) + 3'd1 >= desc.nang);
-  assign consume    = issue & first_row & (angle < 0);
+  assign handover   = issue & angle_turn & (angle < 0) & (build_state != BU_IDLE) & (build_index == angle_index);
   assign issue      = (phase == PH_RUN)
-                    & (!first_row | !(angle < 0) | (build_state == BU_DONE && build_index == angle_index));
+                    & (!first_row | !(angle < 0) | (build_ready & (build_index == angle_index)));
   assign issue_last = issue & cu_end;
+
+  assign row_turn  = (!vert && angle < 0) ? {row_last[4:1], 1'b0} : 5'd0;
+  assign issue_row = row ^ row_turn;
 
   assign load_angle_now = start | (issue & angle_end & !cu_end);
   assign load_mode      = start ? win_desc.mode[order_next[0]] : desc.mode[order[angle_index + 2'd1]];
@@ -376,15 +395,15 @@ module sgpm_pred
         issue_frac[l]   = row_pos[4:0];
       end
     end else begin
-      base = 8'({3'd0, row}) + 8'(index_min) + 8'sd1;
+      base = 8'({3'd0, issue_row}) + 8'(index_min) + 8'sd1;
       for (int l = 0; l < 8; l++) begin
         issue_offset[l] = 3'(lane_index[l] - index_min);
         issue_frac[l]   = lane_pos[l][4:0];
       end
     end
     issue_start = 7'(base + 8'sd32);
-    block       = 4'({2'd0, row[4:3]} << size) + 4'(strip);
-    issue_addr  = {block, row[2:1]};
+    block       = 4'({2'd0, issue_row[4:3]} << size) + 4'(strip);
+    issue_addr  = {block, issue_row[2:1]};
   end
 
   logic            s1_valid;
@@ -419,7 +438,7 @@ module sgpm_pred
     s1_offset <= issue_offset;
     s1_frac   <= issue_frac;
     s1_addr   <= issue_addr;
-    s1_odd    <= row[0];
+    s1_odd    <= issue_row[0];
     s1_slot   <= order[angle_index];
     s1_last   <= cu_end;
   end

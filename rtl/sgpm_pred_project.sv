@@ -17,7 +17,6 @@ module sgpm_pred_project
   input  logic [(WINDOW_LINE-1)*10-1:0] win_left,
   output logic                          build_done,
 
-  input  logic                          consume,
   output logic [32*10-1:0]              project
 );
 
@@ -26,7 +25,9 @@ module sgpm_pred_project
   // ==========================================================================
 
   // Entry m (1..N) takes side[min((m*|inv| + 256) >> 9, 2N)]. One entry per
-  // cycle, the side sample is fetched one cycle after its index.
+  // cycle, the side sample is fetched one cycle after its index. A new build
+  // may start in the cycle of the last index of the one before, so the entry
+  // slot and the side line travel with the index.
   logic        running;
   logic [5:0]  count;
   logic [19:0] accum;
@@ -34,10 +35,11 @@ module sgpm_pred_project
   logic [14:0] inverse;
   logic [5:0]  index;
   logic        index_valid;
+  logic [4:0]  index_slot;
+  logic        index_vert;
   logic [5:0]  last_count;
   logic [6:0]  limit;
   logic [14:0] quotient;
-  logic        shift;
 
   always_comb begin
     case (size)
@@ -57,7 +59,6 @@ module sgpm_pred_project
   end
 
   assign quotient   = 15'(accum >> 9);
-  assign shift      = index_valid;
   assign build_done = index_valid & !running;
 
   always_ff @(posedge clk) begin
@@ -85,7 +86,9 @@ module sgpm_pred_project
       accum <= accum + 20'(inverse);
     end
     if (running) begin
-      index <= (quotient >= 15'(limit)) ? 6'(limit - 7'd1) : 6'(quotient - 15'd1);
+      index      <= (quotient >= 15'(limit)) ? 6'(limit - 7'd1) : 6'(quotient - 15'd1);
+      index_slot <= count[4:0];
+      index_vert <= vert;
     end
   end
 
@@ -99,53 +102,36 @@ module sgpm_pred_project
     side_sample = '0;
     for (int k = 0; k < 64; k++) begin
       if (index == 6'(k)) begin
-        side_sample = vert ? win_left[10*k +: 10] : win_main_top[10*(k+1) +: 10];
+        side_sample = index_vert ? win_left[10*k +: 10] : win_main_top[10*(k+1) +: 10];
       end
     end
   end
 
   // ==========================================================================
-  // Projection banks
+  // Projection bank
   // ==========================================================================
 
-  // The build bank shifts down with the new entry inserted at position N, so
-  // entry m sits at position m after N shifts whatever the size.
-  logic [31:0][9:0] build_bank;
-  logic [31:0][9:0] use_bank;
-  logic             clk_build;
-  logic             clk_use;
+  // Entry m is written to slot m-1 while the rows of its angle already issue.
+  // The row issue keeps each read behind the write of its entry, and a new
+  // build overwrites slot 0 only after the last row of the angle before has
+  // read the bank.
+  logic [31:0][9:0] bank;
 
-  sgpm_clock_gate u_gate_build (
-    .clk_in  (clk),
-    .enable  (shift),
-    .test_en (scan_en),
-    .clk_out (clk_build)
-  );
+  for (genvar m = 0; m < 32; m++) begin : g_slot
+    logic clk_slot;
 
-  sgpm_clock_gate u_gate_use (
-    .clk_in  (clk),
-    .enable  (consume),
-    .test_en (scan_en),
-    .clk_out (clk_use)
-  );
+    sgpm_clock_gate u_gate_slot (
+      .clk_in  (clk),
+      .enable  (index_valid & (index_slot == 5'(m))),
+      .test_en (scan_en),
+      .clk_out (clk_slot)
+    );
 
-  always_ff @(posedge clk_build) begin
-    for (int m = 0; m < 31; m++) begin
-      build_bank[m] <= build_bank[m+1];
-    end
-    build_bank[31] <= side_sample;
-    if (size == 2'd0) begin
-      build_bank[7] <= side_sample;
-    end
-    if (size == 2'd1) begin
-      build_bank[15] <= side_sample;
+    always_ff @(posedge clk_slot) begin
+      bank[m] <= side_sample;
     end
   end
 
-  always_ff @(posedge clk_use) begin
-    use_bank <= build_bank;
-  end
-
-  assign project = use_bank;
+  assign project = bank;
 
 endmodule
