@@ -228,8 +228,15 @@ def main():
         if len(macros.get(master, [])) != count:
             sys.exit(f"floorplan_plan: expected {count} instances of {master}, found {len(macros.get(master, []))}")
 
-    target = float(settings["util_target"])
-    margin, core_width, core_height = outline((cell_area + macro_area) / target, settings)
+    if "frozen_die" in settings:
+        # The outline fixed at the RTL freeze, taken as given
+        frozen_width, frozen_height = (float(value) for value in tcl_list(settings["frozen_die"]))
+        margin = float(settings["core_margin"])
+        core_width = round(frozen_width - 2 * margin, 4)
+        core_height = round(frozen_height - 2 * margin, 4)
+    else:
+        target = float(settings["util_target"])
+        margin, core_width, core_height = outline((cell_area + macro_area) / target, settings)
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * margin
     utilisation = (cell_area + macro_area) / (core_width * core_height)

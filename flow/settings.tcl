@@ -18,6 +18,8 @@ set thread_count      8
 
 set util_target       0.46
 set util_tolerance    0.01
+# Outline of the block, fixed at its RTL freeze
+set frozen_die        {254.016 181.44}
 set die_aspect        1.4
 set core_margin       2.16
 set outline_grid_x    0.432
