@@ -303,21 +303,20 @@ $(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/6_final.v
 SIGNOFF_CONFIG = signoff/sgpm.toml
 
 # The project's own checks run on the final layout beside the command, for
-# release 1.0, then for the ECO of release 1.1, the 1.1 GHz grade, the
-# functional ECO of release 1.3, the new base of release 1.4 and the
-# metal-only change of release 1.5, the compact derivative of release 2.0 and
-# its power release 2.1, each of the last four at both grades
+# the 1.0 flow, then for the 1.1 GHz grade, the block on the 1.4 base, the
+# compact derivative and its power release, each of the last three at both
+# grades, the deep-memory derivative and its area release. The ECOs of
+# releases 1.1 and 1.3 and the metal-only change of release 1.5 ran on
+# layouts that are now laid out afresh, and are not part of it.
 signoff: gds final views check-floorplan
 	$(MAKE) checks CHECK_DB=$(LAYOUT_DIR)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) eco-signoff
 	$(MAKE) grade-signoff
-	$(MAKE) eco-r13-signoff
 	$(MAKE) r14-signoff
-	$(MAKE) r15-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) lowpower-signoff
 	$(MAKE) deep-signoff
+	$(MAKE) area-signoff
 
 # Margins by path class: the worst endpoints of the last sign-off run, and
 # the worst paths from and to the macros at each corner

@@ -10,7 +10,7 @@
 ifndef COMPACT_SUBMAKE
 
 COMPACT_OWN = $(COMPACT_CHECKS)/own
-COMPACT_R15 = build/r15
+COMPACT_BLOCK = build/r14
 
 # ============================================================================
 # Flow checks on the final layout
@@ -37,7 +37,7 @@ compact-vt-share: compact-src
 # the derivative, on the placed database as built
 COMPACT_PLACED    = $(COMPACT_LAYOUT)/3_4_place_dp.def
 COMPACT_FLOORPLAN = $(PYTHON) compact/check_floorplan.py --placed $(COMPACT_PLACED) \
-  --swapped $(COMPACT_LAYOUT)/3_1_scan_swap.def --reference $(COMPACT_R15)/layout/6_final.def \
+  --swapped $(COMPACT_LAYOUT)/3_1_scan_swap.def --reference $(COMPACT_BLOCK)/layout/6_final.def \
   --settings $(COMPACT_SRC)/flow/settings.tcl --limits signoff/sgpm_compact.limits.toml \
   --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
 
@@ -133,7 +133,7 @@ compact-own-checks: compact-spare-count compact-tie-query compact-island-map com
 
 # Each own check on a broken input: faults planted in the placed DEF, the
 # hand-written netlist, the layout without one island cell, a map with a
-# cell past the limit, and release 1.5's netlist and reset report, which
+# cell past the limit, and the block's netlist and reset report, which
 # carry REVISION 3
 # The flow's reset self-test runs the RTL alone, which instantiates the
 # island cells and so needs their Liberty models as well
@@ -146,14 +146,14 @@ compact-own-selftest: compact-check-floorplan-selftest compact-clock-ports-selft
 	$(PYTHON) r14/island_map.py $(COMPACT_MAP_ARGS) --selftest
 	@test -f $(COMPACT_OWN)/island_map.rpt || $(MAKE) --no-print-directory compact-island-map
 	$(PYTHON) compact/island_reach.py --report $(COMPACT_OWN)/island_map.rpt --limit $(COMPACT_ISLAND_REACH) --selftest
-	@test -f $(COMPACT_R15)/layout/6_final.v || { echo "compact: FAIL, no netlist of release 1.5"; exit 1; }
-	$(PYTHON) r14/spare_check.py ties --revision $(COMPACT_REVISION) --netlist $(COMPACT_R15)/layout/6_final.v \
-	  && { echo "compact: FAIL, the ties of 1.5 passed for REVISION $(COMPACT_REVISION)"; exit 1; } \
-	  || echo "compact: the ties of 1.5 fail, as they must"
-	@test -f $(COMPACT_R15)/checks/xcheck.rpt || { echo "compact: FAIL, no reset report of release 1.5"; exit 1; }
-	$(PYTHON) eco/r15/reset_values.py --report $(COMPACT_R15)/checks/xcheck.rpt $(COMPACT_RESET_VALUES) \
-	  && { echo "compact: FAIL, the reset values of 1.5 passed for 2.0"; exit 1; } \
-	  || echo "compact: the reset values of 1.5 fail, as they must"
+	@test -f $(COMPACT_BLOCK)/layout/6_final.v || { echo "compact: FAIL, no netlist of the block"; exit 1; }
+	$(PYTHON) r14/spare_check.py ties --revision $(COMPACT_REVISION) --netlist $(COMPACT_BLOCK)/layout/6_final.v \
+	  && { echo "compact: FAIL, the ties of the block passed for REVISION $(COMPACT_REVISION)"; exit 1; } \
+	  || echo "compact: the ties of the block fail, as they must"
+	@test -f $(COMPACT_BLOCK)/checks/xcheck.rpt || { echo "compact: FAIL, no reset report of the block"; exit 1; }
+	$(PYTHON) eco/r15/reset_values.py --report $(COMPACT_BLOCK)/checks/xcheck.rpt $(COMPACT_RESET_VALUES) \
+	  && { echo "compact: FAIL, the reset values of the block passed for 2.0"; exit 1; } \
+	  || echo "compact: the reset values of the block fail, as they must"
 	$(COMPACT_CHECK_MAKE) checks-selftest XCHECK_ARGS='$(COMPACT_XCHECK_SELFTEST_ARGS)'
 
 # ============================================================================

@@ -7,6 +7,11 @@
 # the sources under build/eco/src, and the ECO's stages run on the 1.0
 # database from that copy. Each stage redoes itself when the content of its
 # inputs changes.
+#
+# The ECO is outside the build and CI. Its constraint patch is part of the
+# block's sources (r14/r14.mk), which are laid out afresh with the mended
+# predictor, and its stages ran on the 1.0 database as released. It runs at
+# commit 96a50f4.
 
 ECO_DIR      = build/eco
 ECO_SRC      = $(ECO_DIR)/src

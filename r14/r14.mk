@@ -1,15 +1,14 @@
 # ----------------------------------------------------------------------------
-# r14.mk : release 1.4, a new base of the block with spare-cell islands
+# r14.mk : the block on the 1.4 base with spare-cell islands
 # ----------------------------------------------------------------------------
 #
-# Release 1.4 folds release 1.3's function into the sources, lays the block
-# out afresh from synthesis at 0.909 ns with the 1.1 GHz grade's constraints,
-# and adds spare-cell islands and a REVISION set by tie cells. The 1.0
-# sources, bench, cases, constraints, flow scripts and release 1.3's eco/r13
-# stay as they are: the patches of release 1.1, of the grade and of release
-# 1.3 apply to a copy under build/r14/src, then those in r14/, and the 1.0
-# flow runs from that copy in build/r14. Each stage redoes itself when the
-# content of its inputs changes.
+# The block is laid out afresh on the base of release 1.4, from synthesis at
+# 0.909 ns with the 1.1 GHz grade's constraints, with spare-cell islands and a
+# REVISION set by tie cells, and signed off on one database at 1.1 GHz and at
+# 1.0 GHz. Its sources carry the function of release 1.5: the patches of
+# release 1.1, of the grade, of releases 1.3, 1.4 and 1.5 apply in that order
+# to a copy under build/r14/src, and the 1.0 flow runs from that copy in
+# build/r14. Each stage redoes itself when the content of its inputs changes.
 
 R14_DIR      = build/r14
 R14_SRC      = $(R14_DIR)/src
@@ -19,7 +18,9 @@ R14_REPORTS  = $(R14_LAYOUT)/reports
 R14_LOGS     = $(R14_LAYOUT)/logs
 R14_STAMPS   = $(R14_LAYOUT)/stamps
 R14_CHECKS   = $(R14_DIR)/checks
-R14_PATCHES  = eco/constraints.patch grade/constraints.patch $(sort $(wildcard eco/r13/*.patch)) $(sort $(wildcard r14/*.patch))
+R14_PATCHES  = eco/constraints.patch grade/constraints.patch $(sort $(wildcard eco/r13/*.patch)) $(sort $(wildcard r14/*.patch)) \
+  eco/r15/rtl.patch eco/r15/model.patch eco/r15/bench.patch
+R14_REVISION = 3
 R14_SCRIPTS  = $(sort $(wildcard r14/flow/*))
 R14_KEEP     = tools/synth_keep_r14.tcl
 R14_CONFIG   = signoff/sgpm_r14.toml
@@ -131,9 +132,9 @@ r14-spare-count: r14-synth
 
 r14-tie-query: r14-synth
 	@mkdir -p $(R14_OWN)
-	$(PYTHON) r14/spare_check.py ties --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/tie_query_synth.rpt
+	$(PYTHON) r14/spare_check.py ties --revision $(R14_REVISION) --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/tie_query_synth.rpt
 	@test -f $(R14_LAYOUT)/6_final.v || { echo "r14: FAIL, no final netlist in $(R14_LAYOUT)"; exit 1; }
-	$(PYTHON) r14/spare_check.py ties --netlist $(R14_LAYOUT)/6_final.v --report $(R14_OWN)/tie_query_final.rpt
+	$(PYTHON) r14/spare_check.py ties --revision $(R14_REVISION) --netlist $(R14_LAYOUT)/6_final.v --report $(R14_OWN)/tie_query_final.rpt
 
 R14_MAP_DEF  ?= $(R14_LAYOUT)/6_final.def
 R14_MAP_ARGS = --def $(R14_MAP_DEF) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings $(R14_SRC)/flow/settings.tcl
@@ -191,12 +192,14 @@ r14-picture: r14
 # Continuous integration
 # ============================================================================
 
-# The patched bench on the patched RTL, and the cases of release 1.3 against
-# a regeneration from the model of release 1.4
-ci-r14-sources: r14-src
-	cat eco/r13/model.patch r14/model.patch > $(R14_DIR)/model.patch
+# The patched bench on the patched RTL, the cases of release 1.3 against a
+# regeneration from the patched model, and the bench against faulty forms of
+# ERROR_ANY
+ci-r14-sources: r14-src r15-src
+	cat eco/r13/model.patch r14/model.patch eco/r15/model.patch > $(R14_DIR)/model.patch
 	PYTHON=$(PYTHON) eco/r13/cases_patch.sh --check --model-patch $(R14_DIR)/model.patch
 	$(SIGNOFF) run $(R14_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_r14_sources
+	$(MAKE) --no-print-directory r15-bench-negative
 
 # Both grades' constraints on the placed database of the new base, before
 # any routing: the grade's, with which it is closed, and release 1.1's at
@@ -208,7 +211,7 @@ ci-r14-early: r14-src
 	$(SIGNOFF) run $(R14_CONFIG_1000) --early $(R14_LAYOUT)/3_4_place_dp.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_r14_early_1000
 	@mkdir -p $(R14_OWN)
 	$(PYTHON) r14/spare_check.py count --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/spare_count_synth.rpt
-	$(PYTHON) r14/spare_check.py ties --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/tie_query_synth.rpt
+	$(PYTHON) r14/spare_check.py ties --revision $(R14_REVISION) --netlist $(R14_SYNTH)/sgpm.v --report $(R14_OWN)/tie_query_synth.rpt
 	$(MAKE) --no-print-directory r14-island-map r14-own-selftest R14_MAP_DEF=$(R14_LAYOUT)/3_4_place_dp.def
 
 endif

@@ -19,10 +19,10 @@ gds   = "$layout.gds"
 # ============================================================================
 
 # A new part with its own LEF in the encoder core's smaller slot: only the
-# ports and the pin order along each edge are those of release 1.5 (the
-# pins' positions follow the new edges).
+# ports and the pin order along each edge are those of the block (the pins'
+# positions follow the new edges).
 [frozen]
-start = "build/r15/layout/6_final.def"
+start = "build/r14/layout/6_final.def"
 keep  = ["ports", "pin_order"]
 
 # The outline derived in the specification's "Release 2.0", held exactly:

@@ -8,6 +8,11 @@
 # copy under build/eco_r13/src, after release 1.1's constraint patch, and the
 # ECO's stages run on the 1.0 routed database from that copy. Each stage
 # redoes itself when the content of its inputs changes.
+#
+# The ECO is outside the build and CI. Its patches are part of the block's
+# sources (r14/r14.mk), which are laid out afresh with the mended predictor,
+# and its stages ran on the 1.0 database as released. It runs at commit
+# 96a50f4.
 
 R13_DIR      = build/eco_r13
 R13_SRC      = $(R13_DIR)/src

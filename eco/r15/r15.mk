@@ -5,11 +5,14 @@
 # Release 1.5 makes STATUS bit 4 ERROR_ANY from spare cells of the two hclk
 # islands and sets REVISION 3 by moving one tie connection. No cell is added,
 # removed, resized or moved, and the filler cells stay: only metal and via
-# masks change. The sources of 1.0 to 1.4 stay as they are: release 1.4's
-# patches and then those in eco/r15 apply to a copy under build/r15/src. The
-# change reads the 1.4 layout in build/r14, after checking it against the
-# digests of the 1.4 release run, and never writes there. Each stage redoes
-# itself when the content of its inputs changes.
+# masks change. Its patches in eco/r15 are now part of the block's sources
+# (r14/r14.mk), and build/r15/src is a copy of those sources that the
+# derivatives' benches and negative runs read.
+#
+# The metal-only change itself is outside the build and CI. It reads the 1.4
+# layout in build/r14 after checking it against the digests of the 1.4
+# release run, and the block is now laid out afresh with the mended
+# predictor, so that check stops it. It runs at commit 96a50f4.
 
 R15_DIR      = build/r15
 R15_SRC      = $(R15_DIR)/src
@@ -19,7 +22,7 @@ R15_REPORTS  = $(R15_LAYOUT)/reports
 R15_LOGS     = $(R15_LAYOUT)/logs
 R15_STAMPS   = $(R15_DIR)/stamps
 R15_CHECKS   = $(R15_DIR)/checks
-R15_PATCHES  = $(R14_PATCHES) eco/r15/rtl.patch eco/r15/model.patch eco/r15/bench.patch
+R15_PATCHES  = $(R14_PATCHES)
 R15_CONFIG   = signoff/sgpm_r15.toml
 R15_CONFIG_1000 = signoff/sgpm_r15_1000.toml
 R15_BASE     = $(R14_LAYOUT)/6_final
