@@ -375,3 +375,4 @@ include lowpower/activity.mk
 include lowpower/lowpower.mk
 include deep/deep.mk
 include area/area.mk
+include tb/rate/rate.mk

@@ -9,7 +9,7 @@ CI_NETLIST    = $(CHECKS_DIR)/netlist/3_2_place_gp.v
 
 .PHONY: ci-sources ci-model ci-early ci-equiv
 
-ci: ci-sources ci-model ci-equiv ci-early ci-grade-early ci-r14-sources ci-r14-early ci-compact-sources ci-lowpower-sources ci-area-sources ci-area-early checks-selftest sync-delay
+ci: ci-sources ci-model ci-equiv ci-early ci-grade-early ci-r14-sources ci-r14-early ci-compact-sources ci-lowpower-sources ci-area-sources ci-area-early pred-rate pred-rate-derivatives pred-rate-negative checks-selftest sync-delay
 
 # ============================================================================
 # Sources

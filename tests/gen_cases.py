@@ -360,6 +360,43 @@ def case_test_mode():
     return case
 
 
+# Modes of the rate streams: angles of 0 and above, then negative angles. A
+# stride coprime with each count mixes both directions within a CU.
+RATE_MODES = (list(range(2, 19)) + list(range(50, 67)), list(range(19, 50)))
+RATE_STRIDES = (9, 8)
+RATE_CUS = 14
+
+
+def add_rate_cu(case, size, index, modes):
+    grid = (1, 2, 4)[size]
+    cells = 8 // grid
+    x8 = index % cells * grid
+    y8 = index // cells % cells * grid
+    nang = len(modes)
+    cand = Candidate((9 * index + 5 * size) % 64, index % nang, (index + 1) % nang)
+    cmd = Command(size, x8, y8, nang, 1, model.AVAIL_ALL, modes, [cand])
+    neighbours = walk_neighbours(case.rng, model.SIZES[size])
+    case.add_cu(cmd, neighbours, originals_near(case.rng, cmd, neighbours))
+
+
+def case_pred_rate(size):
+    case = Case(f"pred_rate_{model.SIZES[size]}", 91 + size)
+    for modes, stride in zip(RATE_MODES, RATE_STRIDES):
+        for i in range(RATE_CUS):
+            add_rate_cu(case, size, i, [modes[(4 * i + slot) * stride % len(modes)] for slot in range(4)])
+        case.end_segment()
+    return case
+
+
+def case_pred_rate_single():
+    case = Case("pred_rate_single", 94)
+    for modes in RATE_MODES:
+        for i in range(RATE_CUS):
+            add_rate_cu(case, 2, i, [modes[i * (len(modes) - 1) // (RATE_CUS - 1)]])
+        case.end_segment()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "stalls_1": lambda: case_stalls(1),
@@ -371,6 +408,10 @@ CASES = {
     "edge": case_edge,
     "handover": case_handover,
     "test_mode": case_test_mode,
+    "pred_rate_8": lambda: case_pred_rate(0),
+    "pred_rate_16": lambda: case_pred_rate(1),
+    "pred_rate_32": lambda: case_pred_rate(2),
+    "pred_rate_single": case_pred_rate_single,
 }
 
 
