@@ -300,8 +300,18 @@ Schedule and throughput
 -----------------------
 
 The predictor writes each angle of a CU into the prediction buffer at 8 samples
-per cycle. The read issue then reads, for each candidate and each word of the
-CU, the two operand words and pops one original beat. At 16 lanes one word is
+per cycle, whatever the sign of the angle. A negative angle also reads the
+projected side reference, whose entries are computed one per cycle into a bank
+of 32, entry m at place m-1, while the angle's own rows issue. Its first row
+issues two cycles after the computation starts, and every row reads only
+entries already written: a row y of the vertical class reaches entry y at
+most, and the horizontal class, whose first rows reach furthest, takes the row
+pairs of each strip from the last to the first. The computation for the next
+negative angle starts when the angle that holds the bank issues its second
+last row, and a CU's first one needs only the CU's own window.
+
+The read issue then reads, for each candidate and each word of the CU, the
+two operand words and pops one original beat. At 16 lanes one word is
 issued per cycle and at 8 lanes one word every two cycles. The issue waits for
 the original beat and for a result credit, so nothing after the issue point
 ever stalls.
@@ -1323,7 +1333,12 @@ Breakdown of release 2.0
 ------------------------
 
 ``make lowpower-breakdown`` divides 2.0's sign-off power by cell class and by
-unit (``lowpower/breakdown.py``, table ``lowpower/breakdown_2.0.rst``). A
+unit (``lowpower/breakdown.py``, table ``lowpower/breakdown_2.0.rst``). The
+figures of this section are those of release 2.0 as released, from which the
+levers were chosen. The table as committed is that of 2.0's flow with the
+mended predictor (section "Predictor mend"): 18.742 and 17.071 mW of cells'
+power, over a workload of 17,426 cycles, and its open shares are those that
+the gate activity check expects. A
 cell without a unit in its name takes the units of the flops in its fan-in,
 and a clock buffer those of the flops below it. The classes at 0.909 ns are
 given in the following table.
@@ -1900,3 +1915,54 @@ RTL freeze of release 3.1
 The RTL of release 3.1 is frozen at commit 028d35b (``area/rtl.patch``:
 REVISION 7 only). The outline of section "Outline" derives from it, and it
 joins the limits in part two.
+
+Predictor mend
+==============
+
+Parts
+-----
+
+The angular predictor writes negative angles at 8 samples per cycle, as
+section "Schedule and throughput" describes. Every part takes this
+predictor, and each is laid out afresh from its sources in the outline fixed
+at its RTL freeze and signed off again. The function at the ports, the
+REVISION and the pins are unchanged, so a part with the mended predictor
+reads the same CONFIG as the release before it. The parts are given in the
+following table.
+
+============================  =======  ==========================================  ============================
+Part                          Release  Configurations (``signoff/``)               Sources and flow
+============================  =======  ==========================================  ============================
+Block at 1.1 and 1.0 GHz      1.5.1    ``sgpm_r14.toml``, ``sgpm_r14_1000.toml``   1.5's function, 1.4's flow
+Compact derivative            2.1.1    ``sgpm_lowpower_1100.toml``,                2.1's
+                                       ``sgpm_lowpower.toml``
+Deep-memory derivative        3.0.1    ``sgpm_deep.toml``                          3.0's
+Area recovery                 3.1      ``sgpm_area.toml``                          3.1's, not yet released
+============================  =======  ==========================================  ============================
+
+The block's sources take release 1.5's patches after release 1.4's, so the
+block on the 1.4 base carries ERROR_ANY and REVISION 3 from its RTL. The ECOs
+of releases 1.1 and 1.3 and the metal-only change of release 1.5 edited
+layouts that are now laid out again, and they are not part of the build. The
+1.0 flow, the grade and release 2.0's flow are laid out too, since they give
+the pins and outlines that the frozen checks of the later parts compare.
+
+Outlines
+--------
+
+With the mended predictor the cells at the floorplan fall by about 120 um2,
+and 1.0's rule would give the block and release 3.0 one step less. Their
+outlines are therefore set, not derived: 254.016 x 181.44 um for the block,
+205.632 x 146.88 um for release 3.0 and 202.608 x 144.72 um for release 3.1.
+Releases 2.0 and 2.1 keep theirs as before.
+
+Flow of release 2.1
+-------------------
+
+Two settings of release 2.1's flow change, and releases 3.0 and 3.1 take
+them through it. The ECO repairs setup to a margin of 20 ps, because with both
+corners loaded it times some slow paths up to 13.5 ps faster than the
+extracted timing of one corner does. Sink clusters of the clock tree may span
+80 um, so that each gated net of the projection bank, ten registers spread
+over the predictor, stays one cluster behind one buffer, level with the rest
+of the tree.

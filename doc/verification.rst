@@ -1335,3 +1335,82 @@ Weaknesses
   with their RTL by equivalence and by the four-state reset check, not by
   this comparison.
 
+
+Predictor rate testbench
+========================
+
+The angular predictor must write eight samples per cycle for negative angles
+as for the others. The sign-off's testbench measures the cycles per CTU of the
+sustained workload but not the rate of one unit, so a testbench of its own
+(``tb/rate/sgpm_rate_tb.sv``) holds it, beside the sign-off's testbench,
+which it leaves as it is.
+
+Method
+------
+
+Every port is always ready and ENABLE is 1. Each stream is fourteen CUs of
+one size, each with four angles and one candidate, sent back to back: a
+header and candidate beat 0, ceil((4N+1)/8) neighbour beats and N x N / 16
+original beats, one beat per cycle as the engine takes them. Stream A takes
+its modes from 2 to 18 and 50 to 66 (angle 0 or more) and stream B from 19 to
+49 (negative angles, modes 19 and 49 with angle -1 included). A third pair of
+streams has one angle per 32x32 CU, of each kind. The interval between
+results is measured from the fifth result on, and every result is compared
+with the model's (cases ``pred_rate_8``, ``pred_rate_16``, ``pred_rate_32``
+and ``pred_rate_single`` of the case generator). The run fails unless stream
+A gives 37, 133 and 517 cycles at 8x8, 16x16 and 32x32, stream B the same as
+stream A, and the two one-angle streams the same interval. One candidate
+keeps the blend below the predictor's rate at 8 lanes too.
+
+Runs
+----
+
+``make pred-rate`` runs it on the sources, ``make pred-rate-derivatives`` on
+the patched copies of the block on the 1.4 base and of releases 2.0, 2.1, 3.0
+and 3.1, and ``make pred-rate-negative`` on a copy with the predictor before
+the mend (``tb/rate/pred_slow.patch``). The negative run passes only if
+exactly the four interval checks fail. All three run in CI, in about 17 s.
+The intervals are given in the following table, in cycles.
+
+==========================  ============  ==============  ==============  ================
+Predictor                   8x8 A / B     16x16 A / B     32x32 A / B     32x32 one angle
+==========================  ============  ==============  ==============  ================
+Mended, sources and copies  37 / 37       133 / 133       517 / 517       133 / 133
+Before the mend             37 / 49       133 / 147       517 / 547       133 / 163
+==========================  ============  ==============  ==============  ================
+
+Every result matched the model in every run, and the runs before the mend
+failed on the four intervals alone. Two scratch copies of the testbench, run
+once outside the project, show its other checks failing: one with an expected
+result altered stopped on that result, and one holding 10% of the results back
+stopped on stream A's interval at 8x8 (36 to 38 cycles).
+
+Mutants of the mended predictor
+-------------------------------
+
+The sign-off draws its mutants from the RTL, so the mended predictor gives a
+new draw for every part. Its record runs (run record "Predictor mend")
+caught 86.7% of the draw on the block and on releases 2.0 and 2.1, and 90% on
+releases 3.0 and 3.1 (limit 85%), and 95 to 100% of the control draw (limit
+70%). Beside the survivors reviewed before (bit 5 of the negative angle in
+``sgpm_pred.sv`` line 69, ``u_latency_check.now[7]``, and the control's
+stuck LATENCY compare), two survivors are new, the same in every part:
+
+* Bit 4 of the side sample of the left line at index 42 inverted in
+  ``sgpm_pred_project.sv`` (mutant 7, or 6 in releases 3.0 and 3.1). No row
+  ever reads a projected entry from a side index above 2N - 1: a row reads
+  main entries from ``((N*A) >> 5) + 1`` upwards, that is entries m up to
+  ``|A| - 1``, whose side index ``(m*inv + 256) >> 9`` is at most 31 for
+  every negative angle at 32x32 (8 and 15 at 8x8 and 16x16). The mutant is
+  therefore equivalent. The rate testbench, whose one-candidate CUs show every
+  cost, passes on the sign-off's mutated netlist with this mutant chosen, and
+  fails on a copy of the RTL with bit 4 inverted at every index.
+* The clock input of projection slot 1's gate inverted (mutant 22, or 21).
+  The slot's registers then load at the falling edge in the middle of the
+  cycle whose rising edge they should take, from a side sample that is stable
+  all cycle in a simulation without delays, so no testbench can see it. In
+  the layout it would be a half-cycle path, which the sign-off's timing
+  checks judge.
+
+Neither is a gap that a test can close: the first changes nothing that is
+read and the second only timing.

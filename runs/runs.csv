@@ -90,3 +90,24 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-24,release-3.1-first-pass-guard5,final,-2.8,-7.1,12.1,,0,7361.4,
 2026-12-24,release-3.1-first-pass-signoff-record,signoff,16.4,0.0,8.2,0,0,7364.2,12f8747
 2026-12-24,release-3.1-ci-clean-clone,ci,,,,,,,ce460ae
+2026-12-25,mend-2.1-first-layout,final,-2.8,-2.8,11.7,,,8171.9,743b37f
+2026-12-25,mend-deep-derived-die,final,25.3,0.0,11.9,,,7750.4,743b37f
+2026-12-25,mend-2.1-trial-skew-target-25,final,23.8,0.0,9.8,,,8206.5,495049e
+2026-12-25,mend-2.1-trial-cluster-span-80,final,19.2,0.0,12.0,,,8192.8,495049e
+2026-12-25,mend-1.0-flow,final,16.3,0.0,9.6,,,8018.8,ea6ff64
+2026-12-25,mend-grade,final,10.6,0.0,10.1,,,8023.2,ea6ff64
+2026-12-25,mend-block-r14,final,29.0,0.0,11.7,,,8248.3,ea6ff64
+2026-12-25,mend-2.0,final,26.7,0.0,10.4,,,8317.7,ea6ff64
+2026-12-25,mend-2.1,final,19.2,0.0,12.0,,,8192.8,ea6ff64
+2026-12-25,mend-3.0,final,20.6,0.0,11.1,,,7746.7,ea6ff64
+2026-12-25,mend-3.1,final,18.6,0.0,10.7,,,7235.6,ea6ff64
+2026-12-25,mend-block-1100-signoff-record,signoff,34.0,0.0,8.8,0,0,8291.9,7cc92c1
+2026-12-25,mend-block-1000-signoff-record,signoff,125.0,0.0,8.8,0,0,8291.9,7cc92c1
+2026-12-25,mend-2.1-1100-signoff-record,signoff,24.1,0.0,10.7,0,0,8236.4,7cc92c1
+2026-12-25,mend-2.1-1000-signoff-record,signoff,115.1,0.0,10.7,0,0,8236.4,7cc92c1
+2026-12-25,mend-3.0-signoff-record,signoff,28.1,0.0,9.6,0,0,7765.2,7cc92c1
+2026-12-25,mend-3.1-signoff-record,signoff,24.9,0.0,8.4,0,0,7254.0,7cc92c1
+2026-12-25,mend-2.0-1100-signoff-record,signoff,31.8,0.0,9.9,0,0,8361.3,7cc92c1
+2026-12-25,mend-1.0-flow-signoff-record,signoff,21.8,0.0,8.5,0,0,8060.3,7cc92c1
+2026-12-25,mend-grade-signoff-record,signoff,20.7,0.0,7.5,0,0,8064.7,7cc92c1
+2026-12-25,mend-2.0-1000-signoff-record,signoff,122.8,0.0,9.9,0,0,8361.3,7cc92c1

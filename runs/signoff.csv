@@ -1,34 +1,34 @@
 name,figure,value
-sgpm,bench_ctu_cycles,8642
+sgpm,bench_ctu_cycles,8508
 sgpm,bench_latency_max,16
-sgpm,cell_area_um2,8053.39
+sgpm,cell_area_um2,8060.29
 sgpm,core_area_um2,44226.2
 sgpm,die_area_um2,46088.7
-sgpm,excepted_endpoints,744
+sgpm,excepted_endpoints,748
 sgpm,exceptions,10
-sgpm,hold_slack_ns,0.003516
+sgpm,hold_slack_ns,0.008487
 sgpm,max_delays_ns,1
 sgpm,period_ns,1
-sgpm,power_mw,77.359
-sgpm,setup_slack_ns,0.031595
-sgpm,synth_cells,37818
-sgpm,timed_endpoints,52339
-sgpm,wire_length_um,425500
-sgpm_1100,bench_ctu_cycles,8642
+sgpm,power_mw,77.7779
+sgpm,setup_slack_ns,0.02179
+sgpm,synth_cells,37162
+sgpm,timed_endpoints,51148
+sgpm,wire_length_um,419574
+sgpm_1100,bench_ctu_cycles,8508
 sgpm_1100,bench_latency_max,16
-sgpm_1100,cell_area_um2,8274.56
+sgpm_1100,cell_area_um2,8064.66
 sgpm_1100,core_area_um2,44226.2
 sgpm_1100,die_area_um2,46088.7
-sgpm_1100,excepted_endpoints,212
+sgpm_1100,excepted_endpoints,214
 sgpm_1100,exceptions,12
-sgpm_1100,hold_slack_ns,0.008762
+sgpm_1100,hold_slack_ns,0.007481
 sgpm_1100,max_delays_ns,0.909
 sgpm_1100,period_ns,0.909
-sgpm_1100,power_mw,82.8904
-sgpm_1100,setup_slack_ns,0.022972
-sgpm_1100,synth_cells,37818
-sgpm_1100,timed_endpoints,52339
-sgpm_1100,wire_length_um,432900
+sgpm_1100,power_mw,82.4348
+sgpm_1100,setup_slack_ns,0.020728
+sgpm_1100,synth_cells,37162
+sgpm_1100,timed_endpoints,51148
+sgpm_1100,wire_length_um,425204
 sgpm_area,bench_ctu_cycles,13657
 sgpm_area,bench_latency_max,17
 sgpm_area,cell_area_um2,7254.05
@@ -45,21 +45,21 @@ sgpm_area,setup_slack_ns,0.02492
 sgpm_area,synth_cells,34717
 sgpm_area,timed_endpoints,49245
 sgpm_area,wire_length_um,343449
-sgpm_compact,bench_ctu_cycles,8642
+sgpm_compact,bench_ctu_cycles,8508
 sgpm_compact,bench_latency_max,16
-sgpm_compact,cell_area_um2,8447.83
+sgpm_compact,cell_area_um2,8361.31
 sgpm_compact,core_area_um2,34129.8
 sgpm_compact,die_area_um2,35768.4
-sgpm_compact,excepted_endpoints,716
+sgpm_compact,excepted_endpoints,718
 sgpm_compact,exceptions,12
-sgpm_compact,hold_slack_ns,0.010315
+sgpm_compact,hold_slack_ns,0.009926
 sgpm_compact,max_delays_ns,1
 sgpm_compact,period_ns,1
-sgpm_compact,power_mw,78.5914
-sgpm_compact,setup_slack_ns,0.106521
-sgpm_compact,synth_cells,39622
-sgpm_compact,timed_endpoints,52599
-sgpm_compact,wire_length_um,436302
+sgpm_compact,power_mw,78.7809
+sgpm_compact,setup_slack_ns,0.11701
+sgpm_compact,synth_cells,38677
+sgpm_compact,timed_endpoints,51407
+sgpm_compact,wire_length_um,441678
 sgpm_compact_1100,bench_ctu_cycles,8508
 sgpm_compact_1100,bench_latency_max,16
 sgpm_compact_1100,cell_area_um2,8361.31
