@@ -1177,9 +1177,9 @@ Unit tests
   first model did, and fails all four seeds on the idle cycles.
 * ``make deep-gate-activity`` runs release 2.1's open-cycle check of every
   register clock gate (``lowpower/gate_activity.py``) on 3.0's workload at 8
-  lanes (27,841 cycles), against ``deep/gates.tsv``, which ``make
+  lanes (27,825 cycles), against ``deep/gates.tsv``, which ``make
   deep-gate-table`` (``deep/gate_table.py``) writes from the enables. All
-  104 gates pass within 0.1 points. The check's own messages still speak of
+  134 gates pass within 0.1 points. The check's own messages still speak of
   release 2.0's enables, which here means the table. The buffer's new gates
   open as follows: write 3,100 and 3,124 cycles (one a write), read 10,968
   and 10,724 (one a read, A and B), hold 6,224 and 6,208 (one an A read),
@@ -1289,8 +1289,8 @@ block     where (r0 c0) xor (r1 c1) xor (r2 c2) is 0             294,624
 
 The script asserts these sums in the SATD's own order and the model's
 costs, up to 4,713,984 for the 32x32 block pattern. On the design as built
-all 12 runs are identical at the ports (27,841 ``clk`` cycles in the
-workload, 46,829 in ``result_full``, 3,321 in the bound run), in about 5 s.
+all 12 runs are identical at the ports (27,825 ``clk`` cycles in the
+workload, 46,789 in ``result_full``, 3,303 in the bound run), in about 6 s.
 
 Negative copies
 ---------------
