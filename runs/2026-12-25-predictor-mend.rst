@@ -191,7 +191,11 @@ and no input of a layout or of the sign-off changed, so the release runs at
 Not run
 =======
 
-The ECOs of releases 1.1 and 1.3 and the metal-only change of release 1.5
-were not run, since the layouts they edit are now laid out again; they run at
-commit 96a50f4. The rows of ``signoff/pending`` that release 1.1's
-configuration holds were therefore not tried again.
+The ECOs of release 1.3 and the metal-only change of release 1.5 were not
+run, since the layouts they edit are now laid out again; they run at commit
+96a50f4. The ``tool:`` rows of release 1.1 were tried again there: in a
+clean checkout of 96a50f4 the 1.0 layout and the ECO were built (``make gds
+final views``, ``make eco``) and ``signoff run signoff/sgpm_eco.toml --only
+frozen,goals`` still stopped with "frozen.start is the final layout itself"
+(signoff 1.6d), so the rows stay. Its goals item failed there only because
+``--only`` leaves out the bench that measures the cycles per CTU.
