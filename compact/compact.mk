@@ -35,7 +35,10 @@ ifndef COMPACT_SUBMAKE
 
 COMPACT_RTL = $(addprefix $(COMPACT_SRC)/,$(R14_RTL_FILES))
 
-compact-src: $(COMPACT_SRC)/patched.sha256
+# The copy's bench reads the case files from build/r15/src/tests/cases
+# (release 1.5's bench change, before compact/bench.patch), so every target
+# that needs compact-src gets that copy too.
+compact-src: $(COMPACT_SRC)/patched.sha256 r15-src
 
 $(COMPACT_STAMPS)/src.sha256: $(R14_COPIED) $(COMPACT_PATCHES) $(R14_SCRIPTS) $(COMPACT_SCRIPTS) eco/r13/design_copy.py \
   compact/compact.mk layout-force

@@ -43,7 +43,10 @@ R14_COPIED = design.json $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*
   $(sort $(wildcard constraints/*.sdc)) $(sort $(wildcard flow/*.tcl flow/*.py flow/*.sdc))
 R14_RTL    = $(addprefix $(R14_SRC)/,$(R14_RTL_FILES))
 
-r14-src: $(R14_SRC)/patched.sha256
+# The copy's bench takes release 1.5's bench change, which reads the case
+# files from build/r15/src/tests/cases, so the copy is whole only with the
+# copy of r15.mk beside it: every target that needs r14-src gets both.
+r14-src: $(R14_SRC)/patched.sha256 r15-src
 
 $(R14_DIR)/stamps/src.sha256: $(R14_COPIED) $(R14_PATCHES) $(R14_SCRIPTS) eco/r13/design_copy.py r14/r14.mk layout-force
 	$(update_stamp)
