@@ -166,10 +166,11 @@ compact-checks: compact-check-floorplan compact-own-checks
 	$(COMPACT_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(COMPACT_REPORTS)/clock_6_final.$$corner.rpt; done
 
-compact-signoff-1100: compact compact-checks
+# The frozen check starts from the block's final layout
+compact-signoff-1100: r14-layout compact compact-checks
 	signoff run $(COMPACT_CONFIG)
 
-compact-signoff-1000: compact compact-checks
+compact-signoff-1000: r14-layout compact compact-checks
 	signoff run $(COMPACT_CONFIG_1000)
 
 compact-signoff: compact-signoff-1100 compact-signoff-1000

@@ -83,7 +83,8 @@ grade-checks: grade grade-check-floorplan
 	$(GRADE_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(GRADE_REPORTS)/clock_6_final.$$corner.rpt; done
 
-grade-signoff: grade-checks
+# The frozen check starts from the 1.0 final layout
+grade-signoff: grade-checks $(LAYOUT_DIR)/6_final.def
 	signoff run $(GRADE_CONFIG)
 
 # Constraints of the grade on the placed database that continuous

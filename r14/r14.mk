@@ -170,10 +170,11 @@ r14-checks: r14 r14-check-floorplan r14-own-checks
 	$(R14_CHECK_MAKE) checks
 	@for corner in slow fast; do cat $(R14_REPORTS)/clock_6_final.$$corner.rpt; done
 
-r14-signoff-1100: r14-checks
+# The frozen check starts from the 1.0 final layout
+r14-signoff-1100: r14-checks $(LAYOUT_DIR)/6_final.def
 	signoff run $(R14_CONFIG)
 
-r14-signoff-1000: r14-checks
+r14-signoff-1000: r14-checks $(LAYOUT_DIR)/6_final.def
 	signoff run $(R14_CONFIG_1000)
 
 r14-signoff: r14-signoff-1100 r14-signoff-1000
