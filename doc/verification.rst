@@ -687,7 +687,11 @@ CONFIG reads 0x00000310 (REVISION 3). The release 1.5 testbench is a patch
 (``eco/r15/bench.patch``) applied after ``r14/bench.patch`` in the copy of the
 sources that ``make r15-src`` builds under ``build/r15/src``. The
 configurations ``signoff/sgpm_r15.toml`` and ``signoff/sgpm_r15_1000.toml``
-run it with the plusargs of section 4.2.
+run it with the plusargs of section 4.2. The block's copy under
+``build/r14/src`` applies the same patches, and its runs, those of
+``signoff/sgpm_r14.toml`` and ``signoff/sgpm_r14_1000.toml``, read the case
+files from ``build/r15/src`` too: ``make r14-src`` and ``make compact-src``
+build that copy with their own.
 
 Checks
 ------
@@ -892,7 +896,8 @@ The testbench is that of release 1.5 with one constant changed, so the
 weaknesses of section 10.4 remain. In addition, the following apply.
 
 * The runs read their case files from ``build/r15/src``, so every target
-  that runs the release 2.0 testbench also needs ``make r15-src``.
+  that runs the release 2.0 testbench also needs ``make r15-src``, which
+  ``make compact-src`` runs.
 * The function checks ran on the RTL only. The gate-level runs belong to the
   sign-off of the layout. ``signoff/sgpm_compact.toml``, which names the same
   design and testbench, was not run with these checks.

@@ -112,3 +112,5 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-25,mend-grade-signoff-record,signoff,20.7,0.0,7.5,0,0,8064.7,7cc92c1
 2026-12-25,mend-2.0-1000-signoff-record,signoff,122.8,0.0,9.9,0,0,8361.3,7cc92c1
 2026-12-25,mend-ci-clean-clone,ci,,,,,,,cef2ae7
+2026-12-26,clean-make-signoff-all-parts,signoff,,,,,,,005afbb
+2026-12-26,clean-ci-clone,ci,,,,,,,005afbb

@@ -6,8 +6,9 @@
 # islands and sets REVISION 3 by moving one tie connection. No cell is added,
 # removed, resized or moved, and the filler cells stay: only metal and via
 # masks change. Its patches in eco/r15 are now part of the block's sources
-# (r14/r14.mk), and build/r15/src is a copy of those sources that the
-# derivatives' benches and negative runs read.
+# (r14/r14.mk), and build/r15/src is a copy of those sources whose case
+# files the block's and the derivatives' benches read, and which their
+# negative runs use.
 #
 # The metal-only change itself is outside the build and CI. It reads the 1.4
 # layout in build/r14 after checking it against the digests of the 1.4
