@@ -82,3 +82,14 @@ Not run
 
 The release runs (``--release``) were not repeated: no layout, source or
 configuration changed since those at commit 7cc92c1, and the DEFs are equal.
+
+Pending rows tried again
+========================
+
+The ``tool:`` rows of release 1.1 were tried again with signoff 1.6d: in a
+clean checkout of 96a50f4, where the ECO runs, ``make gds final views`` and
+``make eco`` built the 1.0 layout and the ECO, and ``signoff run
+signoff/sgpm_eco.toml --only frozen,goals`` stopped again with "frozen.start
+is the final layout itself", so the rows stay. Its goals item failed there
+only because a run of these two checks measures neither the bench's nor the
+die's figures.
