@@ -77,6 +77,10 @@ passed in 1,038 s (17 min 18 s), beside the first 17 minutes of the run
 above. CI does not run ``make signoff``, which takes two and a half hours;
 this record is that target's test.
 
+A clean clone of 99a550a (this record's text and one comment of
+``eco/r15/r15.mk`` after 005afbb) passed ``.ci/run`` with ``HOME`` unset in
+884 s (14 min 44 s), alone on the machine.
+
 Not run
 =======
 

@@ -114,3 +114,4 @@ date,run,stage,wns_ps,tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,commit
 2026-12-25,mend-ci-clean-clone,ci,,,,,,,cef2ae7
 2026-12-26,clean-make-signoff-all-parts,signoff,,,,,,,005afbb
 2026-12-26,clean-ci-clone,ci,,,,,,,005afbb
+2026-12-26,clean-ci-clone-alone,ci,,,,,,,99a550a
